@@ -69,8 +69,12 @@ export GRT_SETUP_ITERATIONS = 500
 # r08 took 1 h 33 min at 7 threads and 40 GB.
 export DRT_END_ITER = 64
 
-# Timing ECO on the routed database (ps): the margins that its setup and hold repair aim for
-export ECO_SETUP_MARGIN = 0
+# Timing ECO on the routed database: setup and hold margins in ps, the slew and capacitance margin in
+# percent of the limit
+export ECO_SETUP_MARGIN = 20
+export ECO_SLEW_MARGIN  = 10
 export ECO_HOLD_MARGIN  = 10
+# Longest net that a cell added by the ECO may drive without repeaters (um)
+export ECO_MAX_NEW_WIRE = 30
 export ECO_MAX_ITERATIONS = 2000
 export ECO_DRT_END_ITER   = 64

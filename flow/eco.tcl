@@ -58,12 +58,63 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Slew and capacitance first: the global-route estimate of the padded run showed a 27-sink net whose
 # sinks had drifted 70 um apart, at 1.3 ns of slew after repair_design.
-repair_design
+# The margins cover the full reroute that follows. In run r14 it moved the worst endpoint from +5.4
+# to -10.4 ps, and put 29 pins up to 98 ps over the slew limit, most of them within 15 ps of it.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+set_dont_use $dont_use
+
+# Long wires behind new cells
+# The nets that the repair makes have no parasitics in this session, so their slew reads as if they
+# had no wire. A hold cell is a weak driver, and one that took over an 81 um net read 380 ps of slew
+# after the reroute (run r15). Every net driven by a new cell and longer than ECO_MAX_NEW_WIRE (um,
+# half-perimeter of its pins) gets repeaters by length, with all other nets held.
+set dbu [$block getDefUnits]
+set long_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$length > $::env(ECO_MAX_NEW_WIRE)} { dict set long_nets [$net getName] $length }
+  }
+}
+set out [open $reports/summary.txt a]
+puts $out "== nets of new cells over $::env(ECO_MAX_NEW_WIRE) um: [dict size $long_nets]"
+dict for {name length} $long_nets { puts $out [format "%-40s %6.1f um" $name $length] }
+close $out
+if {[dict size $long_nets]} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[dict exists $long_nets [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design -max_wire_length $::env(ECO_MAX_NEW_WIRE)
+  foreach net $held { $net setDoNotTouch 0 }
+}
+
+# Slew once more, for the cells that the repairs resized or added
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+summary $reports/summary.txt "repaired, before legalization"
 
 # Only new and resized cells move: the others are locked while the placer legalizes.
 set locked {}

@@ -7,22 +7,21 @@ set reports $build/reports/5_3_eco
 file mkdir $reports
 set block [ord::get_db_block]
 
-# The whole block is routed again
+# The whole block is routed again on its guides
 # An incremental route of run r13's 269 changed nets set up workers over the whole die, counted
 # 4.9 million markers against the kept wires and left nets open (checkConnectivity). A full route of
 # this block takes about 21 minutes and 19 GB at 14 threads, so every signal wire is dropped and the
-# block is routed again from a new global route, with the global-route stage's layer adjustments.
+# block is routed again. The guides are kept: those of the changed nets come from the repair stage's
+# incremental global route, the others from the global-route stage. With new guides for every net
+# (run r15), the reroute moved the worst setup endpoint by 17.6 ps and a hold endpoint by 13.1 ps.
+set unguided {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} { lappend unguided [$net getName] }
 }
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
-pin_access
-global_route -congestion_report_file $reports/congestion_reroute.rpt -verbose
+if {[llength $unguided]} { error "[llength $unguided] nets without guides: [lrange $unguided 0 9]" }
 
 # As in the detailed-route stage, a database after every iteration
 set snapshots $build/5_3_snapshots
