@@ -249,15 +249,25 @@ include flow/views.mk
 
 # Sign-off
 # The signoff command judges both modes at both corners, then the project's own checks run on the
-# final layout. Every part runs even after a failure, and the target fails if any did.
-# RECORD=--record writes the run's figures to runs/signoff.csv.
+# final layout. Revision B is built from revision A's final database meanwhile, and is judged after
+# it; the hand-off views of both come last. Every part runs even after a failure, and the target
+# fails if any did. RECORD=--record writes the run's figures to runs/signoff.csv.
 RECORD ?=
 FINAL_CHECKS ?= check-final check-vt clock-report scan-sim four-state-sim
+REVB_LOG = $(dir $(BUILD))revb.log
+# Revision B is judged alone, so it takes more cores
+REVB_SIGNOFF_JOBS ?= 12
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(SYNTH_NETLIST)
 	status=0; \
+	$(MAKE) --no-print-directory revb > $(REVB_LOG) 2>&1 & revb_build=$$!; \
 	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_JOBS) $(RECORD) || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory views || status=1; \
+	wait $$revb_build || { tail -20 $(REVB_LOG); status=1; }; \
+	$(MAKE) --no-print-directory views-revb > $(dir $(BUILD))views_revb.log 2>&1 & revb_views=$$!; \
+	$(MAKE) --no-print-directory revb-signoff SIGNOFF_JOBS=$(REVB_SIGNOFF_JOBS) || status=1; \
+	wait $$revb_views || { tail -20 $(dir $(BUILD))views_revb.log; status=1; }; \
 	exit $$status
 
 check-final: $(BUILD)/6_final.odb

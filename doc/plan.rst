@@ -740,14 +740,23 @@ through the select of the two output entries (``offer_pointer``) and a mux
 for each bit. In revision A the select reached the 64 muxes through two
 buffer trees, of its value and of its inverse, which took about 130 ps, and
 the worst payload path missed the new budget by 75 ps before any pin moved.
-The ECO clones ``offer_pointer`` eight times on its own clock net, one clone
-for each group of about nine payload bits from west to east, each with an
-inverter of its own. The clones follow it on scan chain 11, which grows from
-1,416 to 1,424 flops. The wires to the pins get repeaters every 50 um.
+The ECO clones ``offer_pointer`` eight times, one clone for each group of
+about nine payload bits from west to east, each with an inverter of its own.
+The clones follow it on scan chain 11. ``offer_pointer`` has no clock gate,
+so each clone takes the existing leaf of the ungated tree whose buffer is
+nearest to it (a leaf that drives flops and no gate). On ``offer_pointer``'s
+own leaf, about 50 um away, the clones were clocked 40 ps after the mean.
+The wires to the pins get repeaters every 50 um.
 
-The worst path after the ECO, at the slow corner on global-route parasitics,
-runs from a clone to ``payload_data[2]``, whose mux sits 161 um (Manhattan)
-from its pin:
+The repair runs twice on the cones of the revision B ports, with every other
+net held: first on placement parasitics, then on the global route of the
+whole block, which read the payload paths up to 30 ps worse. Both aim 10 ps
+above zero (``REVB_SETUP_MARGIN``). The whole block is then routed again on
+that global route.
+
+For the worst payload path of the trial below (a clone to
+``payload_data[0]``, on global-route parasitics at the slow corner) the
+budget is:
 
 ================================================  ======
 item                                              ps
@@ -756,18 +765,12 @@ period                                            889
 output delay                                      -470
 setup uncertainty                                 -27
 left from the mean clock arrival to the pin       392
-launch register's clock after the mean            59
-clock to QN (SDFHx1)                              82
-select buffer and output mux                      87
-four repeaters over 161 um, and the port buffer   148
-slack                                             16
+launch register's clock before the mean           3.5
+clock to QN (SDFHx1)                              78
+select buffer and output mux                      116
+four repeaters and the port buffer                160
+slack                                             42
 ================================================  ======
-
-The launch registers share one clock net that arrives 56 to 62 ps after the
-mean, and a clone must stay on it, so that much of the budget is lost to
-skew whatever the placement. The repair aims 10 ps above zero
-(``REVB_SETUP_MARGIN``), because it works on placement parasitics, which
-read these paths up to about 10 ps better than the global route did.
 
 Results
 -------

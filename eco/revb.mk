@@ -8,13 +8,14 @@ REVB_SETUP_MARGIN ?= 10
 # REVB_ROUTE=0 passes the repaired database on with its changed nets routed globally only, for the
 # checks that need no wires. The router's iterations run from 0 to REVB_DRT_END_ITER.
 REVB_ROUTE         ?= 1
-REVB_ROUTE_THREADS ?= 4
+REVB_ROUTE_THREADS ?= 7
 REVB_DRT_END_ITER  ?= 64
 
 REVB_DIR := $(abspath $(REVB))
 export REVB_SETUP_MARGIN REVB_DRT_END_ITER
 
-.PHONY: revb revb-signoff revb-checks check-revb check-revb-sdc test-check-revb test-check-revb-sdc revb-scan-sim
+.PHONY: revb revb-signoff revb-checks check-revb check-revb-sdc test-check-revb test-check-revb-sdc revb-scan-sim \
+	revb-four-state-sim revb-check-vt
 
 revb: $(REVB)/6_final.gds
 
@@ -54,11 +55,16 @@ $(REVB)/6_final.gds: $(REVB)/6_final.odb
 # Sign-off: the signoff command on revision B's files, then the ECO rules, the budgets and the chains
 revb-signoff: $(REVB)/6_final.gds $(REVB)/6_final.odb
 	status=0; \
-	signoff run signoff/ldpc_slice_revb.toml -D revb=$(REVB) -j $(SIGNOFF_JOBS) --out $(REVB)/signoff || status=1; \
+	signoff run signoff/ldpc_slice_revb.toml -D revb=$(REVB) -j $(SIGNOFF_JOBS) $(RECORD) --out $(REVB)/signoff || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	exit $$status
 
-revb-checks: check-revb check-revb-sdc revb-scan-sim
+REVB_CHECKS ?= check-revb check-revb-sdc revb-scan-sim revb-four-state-sim revb-check-vt
+
+revb-checks:
+	status=0; \
+	for check in $(REVB_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 check-revb: $(REVB)/6_final.odb
 	CHECK_ODB=$< CHECK_START_ODB=$(REVB_START) $(OPENROAD_CHECK) scripts/check_revb.tcl 2>&1 \
@@ -71,6 +77,12 @@ check-revb-sdc: $(REVB)/6_final.odb
 revb-scan-sim: $(REVB)/6_final.odb
 	$(PYTHON) -B scripts/scan_shift.py --netlist $(REVB)/6_final.v --chains $(REVB)/reports/6_final/chains.txt \
 	  --work $(REVB)/dft/scan_shift
+
+revb-four-state-sim: $(REVB)/6_final.odb
+	$(PYTHON) -B scripts/four_state.py --netlist $(REVB)/6_final.v --work $(REVB)/dft/four_state
+
+revb-check-vt: $(REVB)/6_final.odb
+	$(MAKE) --no-print-directory check-vt FINAL_ODB=$<
 
 # Planted faults: each must fail its check
 test-check-revb: $(REVB)/6_final.odb

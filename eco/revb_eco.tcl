@@ -170,15 +170,54 @@ foreach bterm [$block getBTerms] {
 
 # Select clones
 # offer_pointer picks one of the two output entries for every payload bit, through a buffer tree of its
-# value and another of its inverse, which together take about 130 ps. It is cloned eight times on its
-# own clock net, one clone for each group of about nine payload bits from west to east, and each clone
-# drives its group's muxes directly and through an inverter of its own. The clones follow it on its
-# scan chain.
+# value and another of its inverse, which together take about 130 ps. It is cloned eight times, one
+# clone for each group of about nine payload bits from west to east, and each clone drives its group's
+# muxes directly and through an inverter of its own. The clones follow it on its scan chain.
+# offer_pointer is clocked without a gate, so a clone may take any existing leaf of the ungated tree.
+# Each takes the one whose buffer is nearest, since on offer_pointer's own leaf, 50 um away, the
+# clones were clocked 40 ps after the mean and the payload paths missed by 20 ps on global-route
+# parasitics. A leaf qualifies if it drives flops and no clock gate.
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set flops 0
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} { lappend pending $next }
+    } elseif {[string match ICG* $master]} {
+      incr gates
+    } elseif {[string match SDFH* $master]} {
+      incr flops
+    }
+  }
+  if {$flops && !$gates} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set leaves $net [[$iterm getInst] getLocation] }
+    }
+  }
+}
+if {![dict size $leaves]} { error "no ungated clock leaf" }
+proc nearest_leaf {x y} {
+  global leaves
+  set best {}
+  dict for {net place} $leaves {
+    lassign $place leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  return [lindex $best 0]
+}
 set select NULL
 foreach inst [$block getInsts] {
   if {[string match u_decision_unit.offer_pointer* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { set select $inst }
 }
 if {$select eq "NULL"} { error "no offer_pointer register" }
+if {![dict exists $leaves [[$select findITerm CLK] getNet]]} { error "offer_pointer is not on an ungated leaf" }
 set tree {}
 set select_pins {}
 proc select_loads {net inverted} {
@@ -221,7 +260,8 @@ for {set group 0} {$group < $groups} {incr group} {
 
   set name u_decision_unit.offer_pointer_clone$group
   set clone [odb::dbInst_create $block [$select getMaster] $name]
-  foreach pin {D CLK SE} { [$clone findITerm $pin] connect [[$select findITerm $pin] getNet] }
+  foreach pin {D SE} { [$clone findITerm $pin] connect [[$select findITerm $pin] getNet] }
+  [$clone findITerm CLK] connect [nearest_leaf $x $y]
   [$clone findITerm SI] connect $chain_tail
   set qn_net [odb::dbNet_create $block ${name}_qn]
   [$clone findITerm QN] connect $qn_net
@@ -295,56 +335,76 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach net $held { $net setDoNotTouch 0 }
 
 # Only new, resized and moved cells are legalized; the rest are locked meanwhile.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+proc legalize {block cells_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
 }
 set_cell_padding
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize $block $cells_before
 
-# Nets that lose their wires: those of changed cells and those whose pins changed, the payload ports' included
-lassign [snapshot $block] cells_after nets_after
-set changed_cells 0
-set reroute {}
-foreach pin $payload { dict set reroute [[[$block findBTerm $pin] getNet] getName] 1 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set reroute [$net getName] 1 }
-  }
-}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set reroute $name 1 }
-}
-set removed_cells 0
-dict for {name cell} $cells_before { if {![dict exists $cells_after $name]} { incr removed_cells } }
-foreach name [dict keys $reroute] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set out [open $reports/changes.txt w]
-puts $out "cells new, resized or moved: $changed_cells; removed: $removed_cells; of [dict size $cells_before] before"
-puts $out "nets routed again: [dict size $reroute]"
-puts $out [join [lsort [dict keys $reroute]] \n]
-close $out
-
-# Global route of the whole block with the layer adjustments of the global-route stage. The incremental
-# router stopped repair_timing here with GRT-0703 on nets that the repair had changed.
+# Global route of the whole block with the layer adjustments of the global-route stage
+# The incremental router stopped repair_timing here with GRT-0703 on nets that the repair had
+# changed, and it left the nets made before it started without a guide. The route stage drops every
+# signal wire and routes the block on these guides.
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair again on global-route parasitics
+# Placement parasitics read the payload paths up to 30 ps better than the global route did, so the
+# cones are repaired once more on the guides, and the changed cells are legalized and routed again.
+estimate_parasitics -global_routing
+port_paths $reports/global_route.txt "after the repair on placement parasitics, global-route parasitics"
+lassign [snapshot $block] cells_routed
+foreach net $held { $net setDoNotTouch 1 }
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(REVB_SETUP_MARGIN) -max_iterations 500 -skip_buffer_removal -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach net $held { $net setDoNotTouch 0 }
+legalize $block $cells_routed
+global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose
+
+# What the ECO changed, against revision A
+lassign [snapshot $block] cells_after nets_after
+set changed_cells 0
+set changed_nets {}
+foreach pin $payload { dict set changed_nets [[[$block findBTerm $pin] getNet] getName] 1 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] 1 }
+  }
+}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set changed_nets $name 1 }
+}
+set removed_cells 0
+dict for {name cell} $cells_before { if {![dict exists $cells_after $name]} { incr removed_cells } }
+# A changed net loses its old wires, so that a database passed on unrouted shows no stale shapes.
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set out [open $reports/changes.txt w]
+puts $out "cells new, resized or moved: $changed_cells; removed: $removed_cells; of [dict size $cells_before] before"
+puts $out "nets changed: [dict size $changed_nets]"
+puts $out [join [lsort [dict keys $changed_nets]] \n]
+close $out
 write_db $build/1_eco.odb
 
 # Port paths on global-route parasitics

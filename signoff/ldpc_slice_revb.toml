@@ -22,13 +22,15 @@ sdc = ["constraints/ldpc_slice_revb_shift.sdc"]
 
 # Macros, clock tree, logic, outline and port names stay as in revision A. Pin shapes and cell places
 # may change, within the ECO rules that scripts/check_revb.tcl holds. The clones of offer_pointer are
-# new sinks of its own clock net. The payload outputs and the handshake registers now read the select
-# from them, which equiv proves equal to revision A's netlist.
+# new sinks of the ungated clock leaves nearest to them. The payload outputs and the handshake
+# registers now read the select from them, and the repair may change any gate between payload_ready
+# and the registers that it feeds, which equiv proves equal to revision A's netlist.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline"]
 except = ["u_decision_unit.offer_pointer_clone*", "payload_data*", "payload_last", "u_decision_unit.offer_pointer",
-  "u_decision_unit.out_valid", "u_decision_unit.entry_valid*", "u_decision_unit.counted_last"]
+  "u_decision_unit.out_valid", "u_decision_unit.entry_valid*", "u_decision_unit.counted_last",
+  "u_decision_unit.fill_pointer", "u_decision_unit.read_pointer*"]
 reason = "revision B is an ECO on revision A's routed database: macros and clock tree frozen, at most 3% of instances added or moved, new flops on existing clock nets"
 
 # At most 3% of revision A's cells added or moved, counted against its synthesized cells
