@@ -86,17 +86,16 @@ holds no pins, cells or straps, and the abstract blocks it on M1 to M7 like
 the rest of the outline.
 
 Revision B moves the 67 payload pins to the east half of the south edge and
-leaves the others where revision A has them. The table gives the plan. The
-final order and places of the payload pins come from the revision B
-database, and its LEF is the reference for them.
+leaves the others where revision A has them. The revision B LEF is the
+reference for their places.
 
-=======================================================  ================  =====  ==============
-pins, in order from the first                            edge              layer  order
-=======================================================  ================  =====  ==============
-``payload_valid``, ``payload_ready``, ``payload_last``,  south, east half  M5     west to east
-``payload_data[0]`` to ``payload_data[63]``
+=======================================================  ================  =====  ==================
+pins, in order from the first                            edge              layer  span (um)
+=======================================================  ================  =====  ==================
+``payload_valid``, ``payload_ready``, ``payload_last``,  south, east half  M5     x = 231.1 to 285.6,
+``payload_data[0]`` to ``payload_data[63]``                                       west to east
 other pins                                               as revision A
-=======================================================  ================  =====  ==============
+=======================================================  ================  =====  ==================
 
 Clocks
 ======
@@ -104,14 +103,15 @@ Clocks
 =========  ===========  ===========  ======================  ======================
 clock      func         shift        insertion, slow (ps)    insertion, fast (ps)
 =========  ===========  ===========  ======================  ======================
-``clk``    889 ps       10 ns        338 to 587              208 to 393
-``hclk``   2.0 ns       10 ns        153 to 188              91 to 112
+``clk``    889 ps       10 ns        294 to 406              187 to 273
+``hclk``   2.0 ns       10 ns        165 to 190              97 to 116
 =========  ===========  ===========  ======================  ======================
 
 Each clock enters on the pin of its own name. The insertion delays are the
 rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-revision A models, from the pin to the register clock pins. A new database
-gives new figures, and its models are the reference.
+revision A models of the release database (run r17), from the pin to the
+register clock pins. A new database gives new figures, and its models are
+the reference.
 
 The two clocks are asynchronous, and the chip need not relate them. The
 crossings are all inside the block and go through a synchronizer or a
@@ -147,7 +147,7 @@ that ``ldpc_slice_chains.txt`` gives.
 =========  ==========  ========================================
 chains     clock       flops (revision A database)
 =========  ==========  ========================================
-0 to 14    ``clk``     1,405 to 1,428 a chain
+0 to 14    ``clk``     1,441 to 1,456 a chain
 15         ``hclk``    835
 =========  ==========  ========================================
 
@@ -158,14 +158,15 @@ gates pass the clock while ``scan_en`` is high.
 The scan flops have only an inverted output, so each stage inverts. A chain
 of odd length delivers the bit on ``scan_out`` inverted, ``N`` cycles after it
 entered ``scan_in``, where ``N`` is the chain's length. For example, chain 1
-of revision A has 1,413 flops, so a 1 shifted in comes out as a 0, and chain
-0 with 1,422 flops returns it unchanged. ``scripts/scan_shift.py`` checks
-this on the final netlist for all 16 chains.
+of revision A has 1,451 flops, so a 1 shifted in comes out as a 0, and chain
+3 with 1,456 flops returns it unchanged. Revision B adds 8 flops to chain 11
+(1,450 to 1,458). ``scripts/scan_shift.py`` checks this on the final netlist
+of each revision for all 16 chains.
 
 Note that OpenSTA passes no clock through a clock gate whose SE is held
 high. A run of ``ldpc_slice_shift.sdc`` in OpenSTA therefore leaves the gated
-flops without a clock (29,641 unconstrained endpoints in revision A, 29,483
-of them on flops behind a gate), while sign-off times them.
+flops without a clock (29,641 unconstrained endpoints on run r10's layout,
+29,483 of them on flops behind a gate), while sign-off times them.
 
 Power
 =====

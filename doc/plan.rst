@@ -775,38 +775,29 @@ slack                                             42
 Results
 -------
 
-These figures come from a trial of the ECO on run r10's final database, the
-last revision A database with a sign-off verdict when the scripts were
-written (frozen RTL, route stopped after its first iteration). Both columns
-are at the slow corner with 5% OCV, except hold at the fast corner. The
-first is revision A's final database timed with revision B's constraints,
-the second the ECO's database on global-route parasitics of the changed
-nets.
+These figures come from a trial of the ECO on run r14's final database
+(runs/r14b_revb_trial.rst), at the slow corner with 5% OCV. The first column
+is revision A's final database timed with revision B's constraints, the
+second the ECO's database on global-route parasitics, and the third
+sign-off on the routed and extracted layout.
 
-==========================================  ==============  ==============
-path                                        before the ECO  after the ECO
-==========================================  ==============  ==============
-worst payload output                        -75.1 ps        +16.0 ps
-``rst_n`` to ``payload_valid`` (889 ps)     +60.4 ps        +71.8 ps
-``payload_ready`` to a register             +165.9 ps       +42.1 ps
-worst LLR input (445 ps)                    -27.9 ps        +12.0 ps
-hold at the payload outputs                 +56.5 ps        +85.7 ps
-hold at the LLR and payload_ready inputs    +11.3 ps        +34.1 ps
-==========================================  ==============  ==============
+===============================  ==========  ===============  ===============
+path                             before      after, global    after, routed
+                                             route
+===============================  ==========  ===============  ===============
+worst payload output (470 ps)    -48.7 ps    +41.6 ps         passes
+``payload_ready`` to a register  +115.5 ps   +93.5 ps         passes
+``llr_valid`` (445 ps)           -85.8 ps    +37.6 ps         -44.0 ps
+LLR data inputs (445 ps)         +11.2 ps    +18.4 ps         passes
+===============================  ==========  ===============  ===============
 
-The ECO adds 262 cells, moves 79 and removes 5 of revision A's 107,725
-(0.32%), and resizes 212 (the figures of sign-off's frozen check). 656 nets
-lose their wires, and their global route has no overflow. Their detailed
-route has not been made. On revision A's database, whose route stopped after
-its first iteration, the router passed 16 GB within three minutes of its own
-first iteration at four threads, and was stopped there. Until those nets are
-routed, the figures after the ECO are estimates, and the layout fails routing
-and parasitics.
-
-Sign-off on the ECO's layout reads ``llr_valid`` at +65 ps and the inputs'
-hold at +3.4 ps (fast corner), but the LLR data inputs at -23.9 ps at the
-slow corner, on 81 of the 256 ``in_data`` registers. The ECO left those paths
-alone, since its placement parasitics read them as met. Revision A's hold
-repair put up to three HB4 delay cells (about 350 ps at the slow corner)
-between each such port and its register, and 445 ps leaves no room for
-them. They need smaller delay cells, chosen against hold at the fast corner.
+The ECO adds 206 cells, moves 71 and removes 4 of revision A's 112,376
+(0.25%), and the whole block routes to 0 violations in 44 minutes at 7
+threads. ``llr_valid`` still fails. Its register (``u_llr_writer.ready_q``)
+sits 200 um from the pin and is clocked 64 ps before the mean arrival from
+which the budget counts, so 445 ps leaves 329 ps for a path of 373 ps. The
+tree is frozen, so the register cannot move to a later leaf. Moving it and
+its input gates towards the pin, within the 3% of cells that may move, is
+the next step. The reroute also puts about 60 mux inputs behind one
+high-fanout buffer over the slew limit at the fast and typical corners,
+outside the cones that the ECO repairs.

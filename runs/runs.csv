@@ -17,3 +17,6 @@ r13,275a87b,1,global route (four masters barred; grid stacks on tracks; trunk-on
 r13,275a87b,1,sign-off of the routed block (detailed route to 0 violations; no timing ECO),-38.8,-0.064,0.2,0,0,17903.9,57.8,r13_routing_fixes.rst
 r13,275a87b,1,timing ECO with the whole block routed again (trial on a copy of r13's route),-17.7,-0.018,-3.9,0,0,,,r13_routing_fixes.rst
 r14,275a87b,1,timing ECO with the whole block routed again; scan_in buffers (sign-off of slack and electrical only),-7.6,-0.014,3.8,0,0,,,r14_eco.rst
+r15,275a87b,1,timing ECO with margins; whole block rerouted on a new global route (sign-off of slack and electrical only),3.0,0.0,-3.1,0,0,,,r15_eco_margins.rst
+r16,275a87b,1,timing ECO with repeaters behind new cells; whole block rerouted on kept guides (sign-off of slack and electrical only),16.2,0.0,3.5,0,0,,,r16_eco_guides.rst
+r14b,275a87b,1,revision B ECO trial on run r14's final database (sign-off of slack electrical and frozen only),-44.0,-0.049,4.6,0,0,,,r14b_revb_trial.rst
