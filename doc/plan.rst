@@ -793,11 +793,13 @@ LLR data inputs (445 ps)         +11.2 ps    +18.4 ps         passes
 
 The ECO adds 206 cells, moves 71 and removes 4 of revision A's 112,376
 (0.25%), and the whole block routes to 0 violations in 44 minutes at 7
-threads. ``llr_valid`` still fails. Its register (``u_llr_writer.ready_q``)
+threads. ``llr_valid`` still fails, by 28.3 ps in the release run
+(runs/r17_release.rst). Its register (``u_llr_writer.ready_q``)
 sits 200 um from the pin and is clocked 64 ps before the mean arrival from
 which the budget counts, so 445 ps leaves 329 ps for a path of 373 ps. The
 tree is frozen, so the register cannot move to a later leaf. Moving it and
 its input gates towards the pin, within the 3% of cells that may move, is
-the next step. The reroute also puts about 60 mux inputs behind one
-high-fanout buffer over the slew limit at the fast and typical corners,
-outside the cones that the ECO repairs.
+the next step. In the trial the reroute also put about 60 mux inputs behind
+one high-fanout buffer over the slew limit at the fast and typical corners,
+outside the cones that the ECO repairs. On the release database no pin is
+over the limit.

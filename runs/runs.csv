@@ -20,3 +20,5 @@ r14,275a87b,1,timing ECO with the whole block routed again; scan_in buffers (sig
 r15,275a87b,1,timing ECO with margins; whole block rerouted on a new global route (sign-off of slack and electrical only),3.0,0.0,-3.1,0,0,,,r15_eco_margins.rst
 r16,275a87b,1,timing ECO with repeaters behind new cells; whole block rerouted on kept guides (sign-off of slack and electrical only),16.2,0.0,3.5,0,0,,,r16_eco_guides.rst
 r14b,275a87b,1,revision B ECO trial on run r14's final database (sign-off of slack electrical and frozen only),-44.0,-0.049,4.6,0,0,,,r14b_revb_trial.rst
+r17,275a87b,1,release: make signoff on a clean checkout of 62344e7; revision A SIGNOFF PASS,16.2,0.0,3.5,0,0,17933.6,,r17_release.rst
+r17b,275a87b,1,release: revision B from r17's final database; SIGNOFF FAIL (frozen except entry and a stale pending row; llr_valid open),-28.3,-0.028,4.0,0,0,17958.2,,r17_release.rst

@@ -5,8 +5,10 @@ code, one of 72 slices of a 400G coherent optical DSP. It takes 64 4-bit
 channel indices a beat, decodes with 3-bit table-based messages over a window
 of six positions, and sends 768 payload bits a position. It is one flat block
 in ASAP7 at 889 ps (1.125 GHz), with 4 single-port and 18 1R1W SRAM macros.
+Revision B is an engineering change on revision A's routed database that
+moves the payload bus to the south edge and raises two port budgets.
 
-![final layout of run r14: cells, macros and M7 straps](runs/r14_final.png)
+![final layout of run r17: cells, macros and M7 straps](runs/r17_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -15,54 +17,52 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The block is not signed off. Run r13 built it through a full detailed route
-(0 violations) with the RTL of commit 275a87b, and `make signoff ECO=0`
-on that build in a checkout of commit d07c778 gave SIGNOFF FAIL with setup
-and slew left: every other check passed or asked for its pending row to go
-([runs/r13_routing_fixes.rst](runs/r13_routing_fixes.rst)). Run r14 added
-the scan-in buffers and the timing ECO with a full reroute to a copy of that
-build, and sign-off's slack and electrical checks on it left setup of
--7.6 ps on two endpoints and 29 slew pins ([runs/r14_eco.rst](runs/r14_eco.rst)). The stages up to
-global route ran in build folders of their own, not from a clean checkout.
-The rows that r13 made obsolete are gone from `signoff/pending`, and each
-miss left is listed there. Timing is at SS with 5% OCV and 27 ps setup
-uncertainty. The SRAMs have a typical view only, under a 10% derate, so
-every timing and power figure that includes them is an estimate.
+Every figure below comes from run r17, the release run: `make signoff
+THREADS=7 RECORD=--record` on a clean clone of commit 62344e7 (tag `v1.0`),
+which built both revisions from the RTL to GDS, judged them and wrote their
+hand-off views ([runs/r17_release.rst](runs/r17_release.rst)). Revision A
+is signed off: `signoff run signoff/ldpc_slice.toml` ended with `SIGNOFF
+PASS ldpc_slice: 28 passed`, and every own check passed. Revision B is not signed off: its `signoff run signoff/ldpc_slice_revb.toml` ended with `SIGNOFF FAIL ldpc_slice_revb: 26 passed; failed: frozen, electrical; open: slack`. The setup miss on `llr_valid` is in `signoff/pending`. The other two failures were entries of the project's own files, and both are mended since (see State).
+Timing is at SS with 5% OCV and 27 ps setup uncertainty. The SRAMs have a
+typical view only, under a 10% derate, so every timing and power figure that
+includes them is an estimate.
 
-| target (requirements) | result | source |
-|---|---|---|
-| decoder clock 889 ps at SS with OCV | fails: worst setup -38.8 ps on 5 of 49,401 endpoints, -63.9 ps in all (extracted, no timing ECO); a lane's v2c register through a hold cell into the merge copy | `signoff` slack, run r13 |
-| hold, 8 ps uncertainty | +0.2 ps | `signoff` slack, run r13 |
-| timing ECO on the routed database | setup -7.6 ps on 2 endpoints (-13.7 ps in all), hold passes, after repair and a full reroute (0 violations, 21.9 GB); only slack and electrical signed off on it | `signoff --only slack,electrical`, run r14 |
-| one position per 144 cycles with 2 ports, in proportion | 279 cycles with `PORTS` = 1 (279 x 1 <= 288) | `signoff` bench and goals, run r13 |
-| payload within six shifts plus 16 cycles | worst 1,428 cycles, inside the fifth shift | bench, every run |
-| about 50,000 cells | 94,752 cells after flat synthesis (`PORTS` = 1); corrected planned size about 95,000 | `signoff` size, run r13 |
-| 52% starting utilization, 1.6:1 | 52.13% of the outline frozen at RTL freeze, 290.574 x 181.710 um | `make check-final`, run r13 |
-| middle band at or under about 55% | 42.1% as placed, 48.5% in the final layout | `make check-floorplan` and `check-final`, run r13 |
-| keep-out 0.2 W x 0.25 H at the north-east | blockage on M1 to M7, no straps, nothing inside | `make check-final`, run r13 |
-| SLVT at most 35% of cells | 3.6% of cells (2.3% of cell area) | `make check-vt`, run r13 |
-| port registers near the clock's mean | passes: within 21.5 ps of the mean at both corners (our own limit 30 ps, `signoff` 44.45 ps) | `signoff` clocks and `make clock-report`, run r13 |
-| clock-pin slew | passes | `signoff` clocks, run r13 |
-| slew and capacitance | fails: 29 pins over the slew limit at SS after the ECO (worst 418 ps; 44 in run r13 without it); capacitance passes | `signoff` electrical, runs r13 and r14 |
-| port buffers | passes with a buffer at every `scan_in` (failed in run r13 on `scan_in[0]` and `scan_in[14]`) | `signoff` electrical, run r14 |
-| scan: 16 chains, no chain mixing clocks | 15 chains on `clk`, 835 flops on `hclk`; all 22,571 flops shift in the final netlist | `make scan-sim`, run r13 |
-| no control output unknown after reset | pass | `make four-state-sim`, run r13 |
-| gate-level simulation, equivalence, crossings | gatesim 22 of 22, equiv 6 of 6, rtl and crossings (12 of 12) pass | `signoff`, run r13 |
-| coverage at least 90% of lines and branches | 100% of lines (654), 99.6% of branches (275 of 276) | `signoff` coverage, run r13 |
-| mutants | 29 of 30 and 19 of 20 control mutants caught; the survivors are shown unobservable or open in [tb/README.rst](tb/README.rst) | `signoff` mutants, run r13 |
-| static IR drop under 3% per rail | VDD 2.24% (15.7 mV), VSS 1.91% (13.4 mV) | `signoff` ir, run r13 |
-| routing, DRC, LVS | pass: 0 router violations, no DRC rule beyond the stock blocks' classes, LVS clean (ASAP7 has no device deck: metal traced to the cells' pins) | `signoff`, run r13 |
-| revision B | scripts, own checks and sign-off configuration in place; tried on run r10's database only (payload output -75.1 to +16.0 ps on global-route parasitics, changed nets not detail routed); not run on r13 | `make revb`, [doc/plan.rst](doc/plan.rst) Revision B |
+| target (requirements) | revision A | revision B | source |
+|---|---|---|---|
+| decoder clock 889 ps at SS with OCV | passes: worst setup +16.2 ps (`llr_valid` to `u_llr_writer.ready_q`) | fails: -28.3 ps on one endpoint, `llr_valid` to `u_llr_writer.ready_q` at the 445 ps budget (pending) | `signoff` slack |
+| hold, 8 ps uncertainty | +3.5 ps at FF | +4.0 ps at FF | `signoff` slack |
+| LLR input and payload output budgets | 355 ps: passes, worst payload output +75.7 ps | 445 ps and 470 ps: payload outputs pass (worst +22.7 ps), `llr_valid` fails by 28.3 ps; the SDC states exactly these budgets | `signoff` slack, `make check-revb-sdc` |
+| one position per 144 cycles with 2 ports, in proportion | 279 cycles with `PORTS` = 1 (279 x 1 <= 288) | same RTL | `signoff` bench and goals |
+| payload within six shifts plus 16 cycles | worst 1,428 cycles, inside the fifth shift | same RTL | bench, every run |
+| about 50,000 cells | 94,752 cells after flat synthesis, 87,219 without buffers and ties (`PORTS` = 1); corrected planned size about 95,000 | same netlist | `signoff` size |
+| 52% starting utilization, 1.6:1 | 52.13% of the outline frozen at RTL freeze, 290.574 x 181.710 um (52,800 um2, within the 52,270 to 53,330 um2 goal) | same outline | `make check-final`, `signoff` goals |
+| keep-out 0.2 W x 0.25 H at the north-east | blockage on M1 to M7, no straps, nothing inside | same | `make check-final` |
+| pin edges | LLR west, payload east, AHB, clocks and scan north | payload on the east half of the south edge, x = 231.1 to 285.6 um | `make check-final`, `make check-revb` |
+| SLVT at most 35% of cells | 3.6% of cells (3,930 of 107,876; 2.3% of cell area) | 3.7% of cells (4,010 of 108,078) | `make check-vt` |
+| port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report within 21.5 ps (limit 30 ps) | same tree | `signoff` clocks, `make clock-report` |
+| clock-pin slew 60 ps at TT | 51.5 ps | same tree | `signoff` clocks |
+| slew, capacitance, fanout | no pin over at any corner (worst slew 288 ps of 320 ps) | no pin over at any corner | `signoff` electrical |
+| scan: 16 chains, no chain mixing clocks | 15 chains on `clk` (1,441 to 1,456 flops), 835 flops on `hclk`; all 22,571 flops shift | all 22,579 flops shift; chain 11 takes the 8 clones (1,458 flops) | `make scan-sim`, `make revb-scan-sim` |
+| no control output unknown after reset | pass | pass | `make four-state-sim`, `make revb-four-state-sim` |
+| gate-level simulation, equivalence, crossings | gatesim 22 of 22, equiv 6 of 6, crossings 12 of 12 | gatesim 22 of 22, equiv 6 of 6 against the synthesized netlist, crossings 12 of 12 | `signoff` |
+| coverage at least 90% of lines and branches | 100% of lines (654), 99.6% of branches (275 of 276) | same RTL | `signoff` coverage |
+| mutants | 29 of 30 and 19 of 20 control mutants caught; the survivors are shown unobservable or open in [tb/README.rst](tb/README.rst) | same RTL | `signoff` mutants |
+| static IR drop under 3% per rail | VDD 2.24% (15.7 mV), VSS 1.91% (13.4 mV); power 239.9 mW at TT on the workload | VDD 2.24%, VSS 1.91%; power 239.9 mW | `signoff` ir and power |
+| routing, DRC, LVS | 0 router violations; no DRC rule beyond the stock blocks' classes; LVS clean (ASAP7 has no device deck: metal traced to the cells' pins) | 0 router violations (whole block routed again), DRC and LVS pass | `signoff` routing, drc, lvs |
+| revision B ECO rules: macros and tree frozen, at most 3% of cells added or moved, new flops on existing leaves and chains | | 206 cells added and 71 moved of 112,491 (0.25%; 0.29% of the synthesized cells by `signoff`), 4 removed; macros and clock tree unchanged; 8 new flops on existing leaves and chain 11; `signoff` frozen failed on an `except` entry that matched no change (mended since, see State) | `make check-revb`, `signoff` frozen |
 
 ## State
 
 Closed: the specification, the reference model with its checks, the RTL at
 `PORTS` = 1 and 2, the testbench with coverage in CI, the flow from
-synthesis to GDS, the hand-off views (`make views`), and `make signoff` with
-the project's own checks. The flow resumes by content: each stage depends on
-a key of its inputs' content in the build folder, so a new checkout with the
-build folder restored rebuilds nothing, and a detailed route cut off between
-iterations resumes from its last snapshot.
+synthesis to GDS with the timing ECO on the routed database, revision B as a
+scripted ECO on revision A's final database, the hand-off views of both
+revisions (`make views`, `make views-revb`), and `make signoff`, which
+builds and judges both revisions and runs the project's own checks. The
+flow resumes by content: each stage depends on a key of its inputs' content
+in the build folder, so a new checkout with the build folder restored
+rebuilds nothing, and a detailed route cut off between iterations resumes
+from its last snapshot.
 
 The RTL was frozen at commit 7417be3 and changed once after freeze, at
 commit 275a87b: bank words are kept in column order, so that neither loop
@@ -70,41 +70,39 @@ stage that crosses the macro field carries a shift or a bank compare (design
 review S11, and the review of the change, C1 to C6). The outline of RTL
 freeze stays (`DIE_SIZE`, 52,800 um2, the die area goal of the limits).
 
-What changed in the physical design since run r10:
+What closed revision A since run r10, the first full pass:
 
 - Clock gates are copied by place, one for every group of at most 20 flops,
-  so each gate sits with its flops. Hold repair after the tree now finishes,
-  port registers sit within 21.5 ps of the mean, and the clock-pin slew
-  passes ([runs/r11_gate_split.rst](runs/r11_gate_split.rst)).
-- Setup and hold are repaired again on global-route parasitics. Run r12
-  reached -2.6 ps and -12.2 ps there ([runs/r12_column_order.rst](runs/r12_column_order.rst)).
+  so each gate sits with its flops, and hold repair after the tree finishes
+  ([runs/r11_gate_split.rst](runs/r11_gate_split.rst)).
+- Setup and hold are repaired again on global-route parasitics
+  ([runs/r12_column_order.rst](runs/r12_column_order.rst)).
 - Four cell masters are barred for their pin shapes, the grid's via stacks
-  sit on the routing tracks and only the clock trunk keeps double spacing
-  ([runs/r10_route_markers.rst](runs/r10_route_markers.rst)). The first
-  routing iteration went from 37,466 markers in 39 minutes to 31,289 in 7.5
-  minutes, and the full schedule ends at 0 in 21 minutes and 19.4 GB.
+  sit on the routing tracks and only the clock trunk keeps double spacing.
+  The first routing iteration went from 37,466 markers in 39 minutes to
+  31,062 in 7.5, and the full schedule ends at 0 in about 22 minutes and
+  19.3 GB ([runs/r10_route_markers.rst](runs/r10_route_markers.rst),
+  [runs/r13_routing_fixes.rst](runs/r13_routing_fixes.rst)).
 - The grid's macro M5 straps and M7 pitch of 5.44 um hold the drop under 3%.
+- A buffer at every `scan_in` port ([runs/r14_eco.rst](runs/r14_eco.rst)).
+- The timing ECO on the routed database repairs slew, setup and hold with
+  margins for the reroute, puts repeaters on every long net behind a cell
+  that it adds, and routes the whole block again on the guides it already
+  had. Setup went from -49.2 ps after the route to +16.2 ps after the ECO
+  ([runs/r15_eco_margins.rst](runs/r15_eco_margins.rst),
+  [runs/r16_eco_guides.rst](runs/r16_eco_guides.rst)).
 
-Open, in the order we expect to take them:
+Open:
 
-- Setup of -7.6 ps on two paths from the lanes' v2c registers into the
-  merge copy after the timing ECO (run r14; -38.8 ps on five without it).
-  Their hold cell sits on the branch shared with the bank write, and the
-  lanes' gated branch and the merge copy's branch are skewed in opposite
-  directions at SS and FF. A second ECO round, or a register of its own for
-  the bank write, is next.
-- 29 slew pins on buffer and hold-cell nets that the ECO's repair left.
-- Revision B has not been run on run r13's database. Its incremental route
-  of the changed nets needs the same full reroute as the ECO, and its LLR
-  inputs at 445 ps read -23.9 ps on r10's database, on paths with revision
-  A's hold cells.
+- Revision B is not signed off. `llr_valid` misses its 445 ps budget by 28.3 ps: `u_llr_writer.ready_q` sits 200 um from the pin and is clocked 63 ps before the mean arrival that the budget counts from, and the clock tree is frozen. Moving the register and its seven input gates towards the pin, within the 3% of cells that may move, is next. The release run also failed `frozen` on an `except` entry (`read_pointer*`) that matched no change, and `electrical` on a pending slew row that nothing failed under. Commit 3659207 drops that entry, and `signoff run --only frozen` then passes on the release's revision B database; the slew row is gone. A new revision B sign-off has not been run since.
 - Mutant 91 (the sequencer's fetch point) moves `COMMIT_PENDING` by one
-  `hclk` cycle, a moment that the interface leaves open.
+  `hclk` cycle, a moment that the interface leaves open; mutant 15 (an LLR
+  macro's clock inverted) is shown unobservable in
+  [tb/README.rst](tb/README.rst).
 - The M2 end-of-line markers and the scan-enable nets on M2 and M3 are the
-  largest causes left in the first routing iteration.
+  largest causes left in the first routing iteration (31,062 markers, all
+  cleared by the later iterations).
 - The block is about 95,000 cells, against the requirements' 50,000.
-- No `make signoff` has yet run from a clean checkout since run r10, and the
-  hand-off views have only been tried on run r10's database.
 
 ## Layout of the repository
 
@@ -140,19 +138,24 @@ This is what `.ci/run` calls. It runs the model checks, regenerates the
 vectors and compares them, runs `signoff run --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, runs
 `signoff run --early` on the placed database, and holds the placement to the
-floorplan and scan targets. `.ci/run` on a clean clone of commit 061dfc9
-passed in 26 minutes at the default 8 threads, with no HOME set, while
-other jobs shared the machine.
+floorplan and scan targets. `.ci/run` passed in 28 minutes on commit
+34a8198, at the default 8 threads and with no HOME set.
 
-`make signoff` builds the block from the RTL to GDS and runs `signoff run
-signoff/ldpc_slice.toml` in both modes at both corners, then the project's
-own checks on the final layout: floorplan and scan targets, SLVT share, clock
-latency and port-register skew, the scan shift simulation through all 16
-chains and the four-state simulation. It runs outside CI. On run r13's
-build the stages took about 1 h 15 min to the end of the detailed route at
-7 threads (14 for routing), and the final stage, GDS and `signoff run`
-about 45 minutes more. `RECORD=--record` writes the figures to
-`runs/signoff.csv`, and what is not met yet stands in `signoff/pending`.
+`make signoff` builds revision A from the RTL to GDS, with the timing ECO
+on the routed database, and runs `signoff run signoff/ldpc_slice.toml` in
+both modes at all corners, then the project's own checks on the final
+layout: floorplan and scan targets, SLVT share, clock latency and
+port-register skew, the scan shift simulation through all 16 chains and the
+four-state simulation. Revision B is built from revision A's final database
+meanwhile (`make revb`), then judged by `signoff run
+signoff/ldpc_slice_revb.toml` and its own checks (ECO rules, SDC budgets,
+scan shift, four-state, SLVT share), and the hand-off views of both
+revisions are written last. It runs outside CI, and took 4 h 13 min in
+run r17 at `THREADS=7` (14 for routing): about 1 h 40 min to revision A's
+GDS, 72 minutes for its sign-off beside revision B's build, and
+64 minutes for revision B's sign-off. `RECORD=--record` writes the
+figures to `runs/signoff.csv`, and what is not met yet stands in
+`signoff/pending`.
 
 Every stage's result depends on a key file in `build/flow/keys` that lists
 the content of its inputs (the result it starts from, its scripts and
