@@ -301,6 +301,237 @@ while {$removed} {
   }
 }
 
+# Late LLR handshake
+# llr_valid and llr_frame_start enter ready_q's next state at the front of its logic, which synthesis
+# built for inputs at 355 ps, and at 445 ps the register missed by 28 to 44 ps. We split the next state
+# into its four cofactors in the two inputs, which depend on registers alone and are mapped here by
+# Yosys and ABC, and select among them with the inputs in front of D. The function is the same.
+proc reach {nets direction} {
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {$direction eq "in" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[stops_trace $inst] || [dict exists $found [$inst getName]]} continue
+      dict set found [$inst getName] $inst
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+        if {$direction eq "in" ? [$other isInputSignal] : [$other isOutputSignal]} { lappend nets $next }
+      }
+    }
+  }
+  return $found
+}
+set ready NULL
+foreach inst [$block getInsts] {
+  if {[string match u_llr_writer.ready_q* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { set ready $inst }
+}
+if {$ready eq "NULL"} { error "no ready_q register" }
+set next_net [[$ready findITerm D] getNet]
+set late_nets {}
+set late_selects {}
+foreach port {llr_valid llr_frame_start} {
+  set net [[$block findBTerm $port] getNet]
+  lappend late_nets $net
+  set loads {}
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  set select $net
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set select [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  lappend late_selects $select
+}
+set fanin [reach [list $next_net] in]
+set fanout [reach $late_nets out]
+set late_cone {}
+dict for {name inst} $fanin {
+  if {[dict exists $fanout $name]} { dict set late_cone $name $inst }
+}
+
+# Cone as a Verilog module, its nets named by role
+set names {}
+dict set names $next_net y
+foreach net $late_nets index {0 1} { dict set names $net late$index }
+dict for {name inst} $late_cone {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {![dict exists $names [$iterm getNet]]} { dict set names [$iterm getNet] n[dict size $names] }
+    }
+  }
+  if {$outputs != 1} { error "[$inst getName] in ready_q's cone has $outputs outputs" }
+}
+set boundary {}
+dict for {name inst} $late_cone {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $names $net]} continue
+    dict set names $net in[llength $boundary]
+    lappend boundary $net
+  }
+}
+set inputs {}
+for {set index 0} {$index < [llength $boundary]} {incr index} { lappend inputs in$index }
+set work $build/ready_next
+file mkdir $work
+set out [open $work/cone.v w]
+puts $out "module ready_next ([join [concat late0 late1 $inputs y] {, }]);"
+puts $out "  input [join [concat late0 late1 $inputs] {, }];"
+puts $out "  output y;"
+set wires {}
+dict for {net name} $names { if {[string match n* $name]} { lappend wires $name } }
+if {[llength $wires]} { puts $out "  wire [join $wires {, }];" }
+set index 0
+dict for {name inst} $late_cone {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend pins ".[[$iterm getMTerm] getName]([dict get $names $net])"
+  }
+  puts $out "  [[$inst getMaster] getName] g[incr index] ([join $pins {, }]);"
+}
+puts $out "endmodule"
+puts $out "module ready_cofactors ([join [concat $inputs r00 r01 r10 r11] {, }]);"
+puts $out "  input [join $inputs {, }];"
+puts $out "  output r00, r01, r10, r11;"
+set connections {}
+foreach name $inputs { lappend connections ".$name\($name\)" }
+foreach valid {0 1} {
+  foreach start {0 1} {
+    puts $out "  ready_next c$valid$start (.late0(1'b$valid), .late1(1'b$start), [join $connections {, }], .y(r$valid$start));"
+  }
+}
+puts $out "endmodule"
+close $out
+
+# Cofactors mapped on the primary threshold voltage at the slow corner, with the synthesis cell list
+set script [open $work/map.ys w]
+foreach tag $vt_tags {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
+    puts $script "read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_$release"
+  }
+}
+puts $script "read_verilog $work/cone.v"
+puts $script "hierarchy -top ready_cofactors"
+puts $script "flatten"
+puts $script "opt -full"
+set map "abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D 889"
+foreach group {AO INVBUF OA SIMPLE} {
+  append map " -liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${primary_vt}VT_SS_nldm_*.lib.gz]"
+}
+foreach pattern $dont_use { append map " -dont_use $pattern" }
+puts $script $map
+puts $script "opt_clean -purge"
+puts $script "write_verilog -noattr -noexpr $work/cofactors.v"
+close $script
+exec yosys -q -l $work/map.log -s $work/map.ys
+
+# Mapped cells into the block
+set in [open $work/cofactors.v]
+set text [read $in]
+close $in
+set text [regsub -all {\\(\S+)\s} $text {\1}]
+set alias {}
+foreach {all left right} [regexp -all -inline {assign\s+(\S+)\s*=\s*([^;]+);} $text] {
+  if {![regexp {^(in\d+|r\d\d|_\d+_)$} [string trim $right]]} { error "cofactor $left is [string trim $right]" }
+  dict set alias $left [string trim $right]
+}
+set new_nets {}
+proc cofactor_net {token} {
+  global alias boundary new_nets block
+  while {[dict exists $alias $token]} { set token [dict get $alias $token] }
+  if {[regexp {^in(\d+)$} $token -> index]} { return [lindex $boundary $index] }
+  if {![regexp {^(r\d\d|_\d+_)$} $token]} { error "unexpected net $token in the mapped cofactors" }
+  if {![dict exists $new_nets $token]} {
+    dict set new_nets $token [odb::dbNet_create $block u_llr_writer.ready_cofactor[string trim $token _]]
+  }
+  return [dict get $new_nets $token]
+}
+lassign [$ready getLocation] ready_x ready_y
+set added {}
+set index 0
+foreach {all master_name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_\w+)\s+\S+\s*\(([^;]*)\);} $text] {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "no master $master_name" }
+  foreach pattern $dont_use {
+    if {[string match $pattern $master_name]} { error "the cofactors use $master_name, which is barred" }
+  }
+  set cell [odb::dbInst_create $block $master u_llr_writer.ready_cofactor_cell[incr index]]
+  foreach {pin_all pin token} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+    [$cell findITerm $pin] connect [cofactor_net [string trim $token]]
+  }
+  lappend added $cell
+}
+
+# Selects: y = select ? one : zero
+set inverters {}
+proc select_mux {select one zero name} {
+  global block inverters added
+  if {$one eq $zero} { return $one }
+  if {![dict exists $inverters $select]} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] ${name}_inverter]
+    [$inverter findITerm A] connect $select
+    set inverse [odb::dbNet_create $block ${name}_inverse]
+    [$inverter findITerm Y] connect $inverse
+    lappend added $inverter
+    dict set inverters $select $inverse
+  }
+  set mux [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_L] $name]
+  set result [odb::dbNet_create $block ${name}_y]
+  foreach {pin net} [list A1 $select A2 $one B1 [dict get $inverters $select] B2 $zero Y $result] {
+    [$mux findITerm $pin] connect $net
+  }
+  lappend added $mux
+  return $result
+}
+lassign $late_selects valid_select start_select
+set when_idle [select_mux $start_select [cofactor_net r01] [cofactor_net r00] u_llr_writer.ready_select_idle]
+set when_valid [select_mux $start_select [cofactor_net r11] [cofactor_net r10] u_llr_writer.ready_select_valid]
+set ready_next [select_mux $valid_select $when_valid $when_idle u_llr_writer.ready_select]
+[$ready findITerm D] disconnect
+[$ready findITerm D] connect $ready_next
+foreach cell $added {
+  put $cell $ready_x $ready_y
+  dict set cone [$cell getName] $cell
+}
+
+# Old cone cells that drive nothing now
+set removed_late 0
+set removed 1
+while {$removed} {
+  set removed 0
+  dict for {name inst} $late_cone {
+    if {[$block findInst $name] eq "NULL"} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} { set used 1 }
+      foreach load [$net getITerms] { if {[$load isInputSignal]} { set used 1 } }
+    }
+    if {$used} continue
+    set dead NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set dead [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    if {$dead ne "NULL" && [llength [$dead getITerms]] == 0} { odb::dbNet_destroy $dead }
+    dict unset cone $name
+    incr removed_late
+    set removed 1
+  }
+}
+set out [open $reports/ready_next.txt w]
+puts $out "ready_q next state: [dict size $late_cone] cells behind llr_valid and llr_frame_start, [llength $boundary] register-side inputs"
+puts $out "added [llength $added] cells (cofactors and selects), removed $removed_late"
+foreach cell $added { puts $out "  [$cell getName] [[$cell getMaster] getName]" }
+close $out
+
 # Repair moves only touch violating paths, but slew and capacitance repair visits every net, so the
 # nets outside the cones are held.
 set held {}
