@@ -22,3 +22,4 @@ r16,275a87b,1,timing ECO with repeaters behind new cells; whole block rerouted o
 r14b,275a87b,1,revision B ECO trial on run r14's final database (sign-off of slack electrical and frozen only),-44.0,-0.049,4.6,0,0,,,r14b_revb_trial.rst
 r17,275a87b,1,release: make signoff on a clean checkout of 62344e7; revision A SIGNOFF PASS,16.2,0.0,3.5,0,0,17933.6,,r17_release.rst
 r17b,275a87b,1,release: revision B from r17's final database; SIGNOFF FAIL (frozen except entry and a stale pending row; llr_valid open),-28.3,-0.028,4.0,0,0,17958.2,,r17_release.rst
+r18,275a87b,1,revision B rebuilt on 70177f5 with the cofactor split of ready_q (OpenROAD extracted; not signed off),15.1,,3.7,0,,,,r18_revb_cofactors.rst

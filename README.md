@@ -94,7 +94,7 @@ What closed revision A since run r10, the first full pass:
 
 Open:
 
-- Revision B is not signed off. `llr_valid` misses its 445 ps budget by 28.3 ps: `u_llr_writer.ready_q` sits 200 um from the pin and is clocked 63 ps before the mean arrival that the budget counts from, and the clock tree is frozen. Moving the register and its seven input gates towards the pin, within the 3% of cells that may move, is next. The release run also failed `frozen` on an `except` entry (`read_pointer*`) that matched no change, and `electrical` on a pending slew row that nothing failed under. Commit 3659207 drops that entry, and `signoff run --only frozen` then passes on the release's revision B database; the slew row is gone. A new revision B sign-off has not been run since.
+- Revision B is not signed off. In the release run `llr_valid` missed its 445 ps budget by 28.3 ps, because it entered `u_llr_writer.ready_q`'s next state at the front of seven gates. The ECO now splits that next state into cofactors of `llr_valid` and `llr_frame_start` with a mux in front of D (commit 70177f5). On run r18's revision B database OpenROAD's extracted timing gives the worst `llr_valid` path +19.4 ps and the block +15.1 ps setup and +3.7 ps hold ([runs/r18_revb_cofactors.rst](runs/r18_revb_cofactors.rst)). These are not sign-off figures: revision B's `signoff run` has not been run again since the release, so the pending row stays. The release run also failed `frozen` on an `except` entry (`read_pointer*`) that matched no change, and `electrical` on a pending slew row that nothing failed under. Commit 3659207 drops that entry, and `signoff run --only frozen` then passes on the release's revision B database; the slew row is gone.
 - Mutant 91 (the sequencer's fetch point) moves `COMMIT_PENDING` by one
   `hclk` cycle, a moment that the interface leaves open; mutant 15 (an LLR
   macro's clock inverted) is shown unobservable in
