@@ -43,6 +43,13 @@ whole block, hold                                       +3.7 ps
 ================================  ====================  ======================
 
 The ECO changed 323 cells (new, resized or moved) and removed 16 of 112,491.
+The ECO rules held (``make check-revb THREADS=7``)::
+
+    PASS macros: 22 macros with the same master, place and orientation
+    PASS clock tree: 9210 buffers and gates in place, 8009 nets with their sinks, 8 new flops on them
+    PASS cells added or moved: 244 added and 69 moved of 112491, 0.28% (limit 3%); 16 removed
+    PASS new flops: 8 new flops, each on a revision A clock net and a chain; revision A's chains keep their order
+    PASS pins: 67 payload pins on M5 tracks from x = 231.072 to 285.576 um of the south edge, at least 0.696 um apart; other pins unchanged
 
 Not run
 -------
