@@ -24,13 +24,16 @@ sdc = ["constraints/ldpc_slice_revb_shift.sdc"]
 # may change, within the ECO rules that scripts/check_revb.tcl holds. The clones of offer_pointer are
 # new sinks of the ungated clock leaves nearest to them. The payload outputs and the handshake
 # registers now read the select from them, and the repair may change any gate between payload_ready
-# and the registers that it feeds, which equiv proves equal to revision A's netlist.
+# and the registers that it feeds, which equiv proves equal to revision A's netlist. The next state of
+# the LLR handshake register u_llr_writer.ready_q is rebuilt over its cofactors in llr_valid and
+# llr_frame_start (eco/revb_eco.tcl, "Late LLR handshake"), so that the late inputs meet it at a mux
+# in front of D: the same function over different gates, which equiv proves as well.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline"]
 except = ["u_decision_unit.offer_pointer_clone*", "payload_data*", "payload_last", "u_decision_unit.offer_pointer",
   "u_decision_unit.out_valid", "u_decision_unit.entry_valid*", "u_decision_unit.counted_last",
-  "u_decision_unit.fill_pointer"]
+  "u_decision_unit.fill_pointer", "u_llr_writer.ready_q*"]
 reason = "revision B is an ECO on revision A's routed database: macros and clock tree frozen, at most 3% of instances added or moved, new flops on existing clock nets"
 
 # At most 3% of revision A's cells added or moved, counted against its synthesized cells
