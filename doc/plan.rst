@@ -775,31 +775,47 @@ slack                                             42
 Results
 -------
 
-These figures come from a trial of the ECO on run r14's final database
-(runs/r14b_revb_trial.rst), at the slow corner with 5% OCV. The first column
-is revision A's final database timed with revision B's constraints, the
-second the ECO's database on global-route parasitics, and the third
-sign-off on the routed and extracted layout.
+These figures come from run r19 (runs/r19_revb_signoff.rst). The first
+column is revision A's final database timed with revision B's constraints,
+the second the ECO's database on global-route parasitics, and the third
+``signoff`` on the routed and extracted layout. Setup is at the slow corner
+and hold at the fast one, with 5% OCV.
 
 ===============================  ==========  ===============  ===============
 path                             before      after, global    after, routed
                                              route
 ===============================  ==========  ===============  ===============
-worst payload output (470 ps)    -48.7 ps    +41.6 ps         passes
-``payload_ready`` to a register  +115.5 ps   +93.5 ps         passes
-``llr_valid`` (445 ps)           -85.8 ps    +37.6 ps         -44.0 ps
-LLR data inputs (445 ps)         +11.2 ps    +18.4 ps         passes
+worst payload output (470 ps)    -48.4 ps    +38.3 ps         passes
+``payload_ready`` to a register  +109.9 ps   +93.9 ps         +18.6 ps
+worst LLR input (445 ps)         -64.7 ps    +60.9 ps         +10.9 ps
+                                 (valid)     (frame_start)    (valid)
+hold, payload outputs            +40.6 ps    +66.7 ps         passes
+hold, LLR inputs                 +10.8 ps    +18.4 ps         passes
 ===============================  ==========  ===============  ===============
 
-The ECO adds 206 cells, moves 71 and removes 4 of revision A's 112,376
-(0.25%), and the whole block routes to 0 violations in 44 minutes at 7
-threads. ``llr_valid`` still fails, by 28.3 ps in the release run
-(runs/r17_release.rst). Its register (``u_llr_writer.ready_q``)
-sits 200 um from the pin and is clocked 64 ps before the mean arrival from
-which the budget counts, so 445 ps leaves 329 ps for a path of 373 ps. The
-tree is frozen, so the register cannot move to a later leaf. Moving it and
-its input gates towards the pin, within the 3% of cells that may move, is
-the next step. In the trial the reroute also put about 60 mux inputs behind
-one high-fanout buffer over the slew limit at the fast and typical corners,
-outside the cones that the ECO repairs. On the release database no pin is
-over the limit.
+Global routing reads the LLR inputs 50 ps better than the extracted layout
+does. On the routed layout ``llr_valid`` passes eight buffers, 257 ps, on
+its way to ``u_llr_writer.in_accept``, so that path, not ``ready_q``, now
+sets the margin. An earlier version of this
+table gave the LLR input hold figures as setup.
+
+The ECO changes 323 cells (244 added, 69 moved, the rest resized) and
+removes 16 of revision A's 112,491, and the whole block routes to 0
+violations in 69 minutes at 7 threads.
+
+The first version of the ECO moved only the payload. It left ``llr_valid``
+28.3 ps short at ``u_llr_writer.ready_q`` in the release run
+(runs/r17_release.rst), because synthesis had put the handshake inputs at
+the front of that register's next-state logic, seven gates deep, and the
+register is clocked 64 ps before the mean arrival from which the budget
+counts. The tree is frozen, so the register cannot move to a later leaf, and
+moving it towards the pin would have saved only wire. The ECO now rebuilds
+that next state over its cofactors in ``llr_valid`` and
+``llr_frame_start``. Each cofactor is mapped by Yosys and ABC from the
+cone's own cells with both inputs held constant, so it depends on registers
+only, and AO22 muxes select among them in front of D, leaving the two late
+inputs one mux and an inverter from the register. With ``llr_valid`` low the
+next state does not depend on ``llr_frame_start``, so two muxes are enough.
+On run r19's database 19 cells lay behind the two inputs; the ECO added 31
+and removed 12 (``reports/1_eco/ready_next.txt`` in the revision B build
+folder). ``signoff``'s equivalence proves the new cone equal to the old.

@@ -17,28 +17,40 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from run r17, the release run: `make signoff
+Revision A's figures come from run r17, the release run: `make signoff
 THREADS=7 RECORD=--record` on a clean clone of commit 62344e7 (tag `v1.0`),
 which built both revisions from the RTL to GDS, judged them and wrote their
 hand-off views ([runs/r17_release.rst](runs/r17_release.rst)). Revision A
 is signed off: `signoff run signoff/ldpc_slice.toml` ended with `SIGNOFF
-PASS ldpc_slice: 28 passed`, and every own check passed. Revision B is not signed off: its `signoff run signoff/ldpc_slice_revb.toml` ended with `SIGNOFF FAIL ldpc_slice_revb: 26 passed; failed: frozen, electrical; open: slack`. The setup miss on `llr_valid` is in `signoff/pending`. The other two failures were entries of the project's own files, and both are mended since (see State).
+PASS ldpc_slice: 28 passed`, and every own check passed. Run r19 built both
+revisions again from a clean clone of commit 96824da and gave revision A the
+same figures and the same verdict.
+
+Revision B's figures come from run r19
+([runs/r19_revb_signoff.rst](runs/r19_revb_signoff.rst)), on the database
+that its `make signoff` built, with the ECO that splits `ready_q`'s next
+state into cofactors. Its `signoff run signoff/ldpc_slice_revb.toml`
+had passed every check through `slack` (frozen, equivalence, gatesim,
+crossings, DRC, LVS, electrical and slack among them) when this commit was
+written, with the IR drop and routing checks still running; the verdict is
+in the run record.
+
 Timing is at SS with 5% OCV and 27 ps setup uncertainty. The SRAMs have a
 typical view only, under a 10% derate, so every timing and power figure that
 includes them is an estimate.
 
 | target (requirements) | revision A | revision B | source |
 |---|---|---|---|
-| decoder clock 889 ps at SS with OCV | passes: worst setup +16.2 ps (`llr_valid` to `u_llr_writer.ready_q`) | fails: -28.3 ps on one endpoint, `llr_valid` to `u_llr_writer.ready_q` at the 445 ps budget (pending) | `signoff` slack |
-| hold, 8 ps uncertainty | +3.5 ps at FF | +4.0 ps at FF | `signoff` slack |
-| LLR input and payload output budgets | 355 ps: passes, worst payload output +75.7 ps | 445 ps and 470 ps: payload outputs pass (worst +22.7 ps), `llr_valid` fails by 28.3 ps; the SDC states exactly these budgets | `signoff` slack, `make check-revb-sdc` |
+| decoder clock 889 ps at SS with OCV | passes: worst setup +16.2 ps (`llr_valid` to `u_llr_writer.ready_q`) | passes: worst setup +10.9 ps (`llr_valid` to `u_llr_writer.in_accept` at the 445 ps budget) | `signoff` slack |
+| hold, 8 ps uncertainty | +3.5 ps at FF | +3.7 ps at FF | `signoff` slack |
+| LLR input and payload output budgets | 355 ps: passes, worst payload output +75.7 ps | 445 ps and 470 ps: pass, worst LLR input path +10.9 ps (`llr_valid`); the SDC states exactly these budgets | `signoff` slack, `make check-revb-sdc` |
 | one position per 144 cycles with 2 ports, in proportion | 279 cycles with `PORTS` = 1 (279 x 1 <= 288) | same RTL | `signoff` bench and goals |
 | payload within six shifts plus 16 cycles | worst 1,428 cycles, inside the fifth shift | same RTL | bench, every run |
 | about 50,000 cells | 94,752 cells after flat synthesis, 87,219 without buffers and ties (`PORTS` = 1); corrected planned size about 95,000 | same netlist | `signoff` size |
 | 52% starting utilization, 1.6:1 | 52.13% of the outline frozen at RTL freeze, 290.574 x 181.710 um (52,800 um2, within the 52,270 to 53,330 um2 goal) | same outline | `make check-final`, `signoff` goals |
 | keep-out 0.2 W x 0.25 H at the north-east | blockage on M1 to M7, no straps, nothing inside | same | `make check-final` |
 | pin edges | LLR west, payload east, AHB, clocks and scan north | payload on the east half of the south edge, x = 231.1 to 285.6 um | `make check-final`, `make check-revb` |
-| SLVT at most 35% of cells | 3.6% of cells (3,930 of 107,876; 2.3% of cell area) | 3.7% of cells (4,010 of 108,078) | `make check-vt` |
+| SLVT at most 35% of cells | 3.6% of cells (3,930 of 107,876; 2.3% of cell area) | 3.7% of cells (3,989 of 108,104) | `make check-vt` |
 | port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report within 21.5 ps (limit 30 ps) | same tree | `signoff` clocks, `make clock-report` |
 | clock-pin slew 60 ps at TT | 51.5 ps | same tree | `signoff` clocks |
 | slew, capacitance, fanout | no pin over at any corner (worst slew 288 ps of 320 ps) | no pin over at any corner | `signoff` electrical |
@@ -94,7 +106,15 @@ What closed revision A since run r10, the first full pass:
 
 Open:
 
-- Revision B is not signed off. In the release run `llr_valid` missed its 445 ps budget by 28.3 ps, because it entered `u_llr_writer.ready_q`'s next state at the front of seven gates. The ECO now splits that next state into cofactors of `llr_valid` and `llr_frame_start` with a mux in front of D (commit 70177f5). On run r18's revision B database OpenROAD's extracted timing gives the worst `llr_valid` path +19.4 ps and the block +15.1 ps setup and +3.7 ps hold ([runs/r18_revb_cofactors.rst](runs/r18_revb_cofactors.rst)). These are not sign-off figures: revision B's `signoff run` has not been run again since the release, so the pending row stays. The release run also failed `frozen` on an `except` entry (`read_pointer*`) that matched no change, and `electrical` on a pending slew row that nothing failed under. Commit 3659207 drops that entry, and `signoff run --only frozen` then passes on the release's revision B database; the slew row is gone.
+- Run r19's `make signoff` did not finish as one run. Revision B's sign-off
+  was started by hand on its database while revision A was judged, and the
+  copy that `make signoff` starts was stopped, so that run ended with exit
+  status 2 and revision B's own checks were run alone after it. The release
+  tag stays on run r17's commit until one clean-checkout `make signoff`
+  passes both revisions.
+- The clean clone of run r19 lay outside the working checkout, so its
+  sign-off compared no lock (`N/A lock`); `signoff lock` in the working
+  checkout passed at the same commit.
 - Mutant 91 (the sequencer's fetch point) moves `COMMIT_PENDING` by one
   `hclk` cycle, a moment that the interface leaves open; mutant 15 (an LLR
   macro's clock inverted) is shown unobservable in
@@ -139,7 +159,8 @@ vectors and compares them, runs `signoff run --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, runs
 `signoff run --early` on the placed database, and holds the placement to the
 floorplan and scan targets. `.ci/run` passed in 28 minutes on commit
-34a8198, at the default 8 threads and with no HOME set.
+34a8198, at the default 8 threads and with no HOME set, and in 49 minutes
+on commit ad1dd52 on a slower machine.
 
 `make signoff` builds revision A from the RTL to GDS, with the timing ECO
 on the routed database, and runs `signoff run signoff/ldpc_slice.toml` in
@@ -153,7 +174,8 @@ scan shift, four-state, SLVT share), and the hand-off views of both
 revisions are written last. It runs outside CI, and took 4 h 13 min in
 run r17 at `THREADS=7` (14 for routing): about 1 h 40 min to revision A's
 GDS, 72 minutes for its sign-off beside revision B's build, and
-64 minutes for revision B's sign-off. `RECORD=--record` writes the
+64 minutes for revision B's sign-off. On the slower machine of run r19,
+revision A took 2 h 42 min to GDS and 1 h 55 min for its sign-off. `RECORD=--record` writes the
 figures to `runs/signoff.csv`, and what is not met yet stands in
 `signoff/pending`.
 
