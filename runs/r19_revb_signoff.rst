@@ -63,6 +63,10 @@ These are run r18's figures again, routed here at 7 threads rather than 14.
     PASS  equiv        6 of 6 items passed, 783 s
     PASS  electrical   13 of 13 items passed, 4209 s
     PASS  slack        36 of 36 items passed, 4225 s
+    PASS  ir           2 of 2 items passed, 6762 s
+    PASS  routing      5 of 5 items passed, 6988 s
+    figures: ... power_mw=239.94 setup_slack_ns=0.010899 hold_slack_ns=0.003674 ... eco_cells_pct=0.33034
+    SIGNOFF PASS ldpc_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The split took ``llr_valid`` off ``ready_q``'s critical path. The worst
 path from the pin now ends at ``u_llr_writer.in_accept``, through eight
@@ -79,7 +83,7 @@ worst hold at FF                  +4.0 ps               +3.7 ps
 ``[frozen]``                      failed (an entry      passed
                                   that matched no
                                   change)
-verdict                           FAIL                  in progress
+verdict                           FAIL                  PASS
 ================================  ====================  ======================
 
 Revision B's own checks passed (``make revb-checks THREADS=7``)::
@@ -96,3 +100,11 @@ The scan shift ran through all 16 chains (22,579 flops, chain 11 with the
 8 clones) and the four-state simulation passed. ``make signoff`` wrote the
 hand-off views of both revisions and ended with exit status 2, because of
 the stopped copy of revision B's sign-off.
+
+Revision B is signed off on this database: IR drop 2.24% on VDD and 1.91%
+on VSS, 239.9 mW at TT on the workload, 0.33% of the synthesized cells
+added or moved by ``signoff``'s count. Timing rests on the SRAMs' typical
+view under a 10% derate, so its figures are estimates.
+
+Not done in this run: one uninterrupted ``make signoff`` with both
+verdicts, and the lock comparison inside the clone.

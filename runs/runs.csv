@@ -23,3 +23,5 @@ r14b,275a87b,1,revision B ECO trial on run r14's final database (sign-off of sla
 r17,275a87b,1,release: make signoff on a clean checkout of 62344e7; revision A SIGNOFF PASS,16.2,0.0,3.5,0,0,17933.6,,r17_release.rst
 r17b,275a87b,1,release: revision B from r17's final database; SIGNOFF FAIL (frozen except entry and a stale pending row; llr_valid open),-28.3,-0.028,4.0,0,0,17958.2,,r17_release.rst
 r18,275a87b,1,revision B rebuilt on 70177f5 with the cofactor split of ready_q (OpenROAD extracted; not signed off),15.1,,3.7,0,,,,r18_revb_cofactors.rst
+r19,275a87b,1,make signoff on a clean clone of 96824da; revision A SIGNOFF PASS with run r17's figures,16.2,0.0,3.5,0,0,17933.6,,r19_revb_signoff.rst
+r19b,275a87b,1,revision B with the cofactor split of ready_q on run r19's database; SIGNOFF PASS (signoff run started beside make signoff),10.9,0.0,3.7,0,0,17960.4,,r19_revb_signoff.rst

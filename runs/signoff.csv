@@ -17,18 +17,18 @@ ldpc_slice,timed_endpoints,99035
 ldpc_slice,wire_length_um,1.27749e+06
 ldpc_slice_revb,bench_cycles_per_position,279
 ldpc_slice_revb,bench_ports,1
-ldpc_slice_revb,cell_area_um2,17958.2
+ldpc_slice_revb,cell_area_um2,17960.4
 ldpc_slice_revb,core_area_um2,51784.7
 ldpc_slice_revb,die_area_um2,52800.2
-ldpc_slice_revb,eco_cells_pct,0.292342
+ldpc_slice_revb,eco_cells_pct,0.330336
 ldpc_slice_revb,excepted_endpoints,3262
 ldpc_slice_revb,exceptions,10
-ldpc_slice_revb,hold_slack_ns,0.003996
+ldpc_slice_revb,hold_slack_ns,0.003674
 ldpc_slice_revb,max_delays_ns,0.889
 ldpc_slice_revb,period_ns,0.889
 ldpc_slice_revb,port_cycles_per_position,279
-ldpc_slice_revb,power_mw,239.94
-ldpc_slice_revb,setup_slack_ns,-0.028342
+ldpc_slice_revb,power_mw,239.942
+ldpc_slice_revb,setup_slack_ns,0.010899
 ldpc_slice_revb,synth_cells,94752
 ldpc_slice_revb,timed_endpoints,99067
-ldpc_slice_revb,wire_length_um,1.2829e+06
+ldpc_slice_revb,wire_length_um,1.28332e+06

@@ -29,11 +29,11 @@ same figures and the same verdict.
 Revision B's figures come from run r19
 ([runs/r19_revb_signoff.rst](runs/r19_revb_signoff.rst)), on the database
 that its `make signoff` built, with the ECO that splits `ready_q`'s next
-state into cofactors. Its `signoff run signoff/ldpc_slice_revb.toml`
-had passed every check through `slack` (frozen, equivalence, gatesim,
-crossings, DRC, LVS, electrical and slack among them) when this commit was
-written, with the IR drop and routing checks still running; the verdict is
-in the run record.
+state into cofactors. Revision B is signed off too: its `signoff run
+signoff/ldpc_slice_revb.toml` ended with `SIGNOFF PASS ldpc_slice_revb: 28
+passed`, and its own checks passed. Both verdicts rest on the SRAMs'
+typical view (see below). The two revisions have not yet passed in one
+uninterrupted `make signoff` (see State).
 
 Timing is at SS with 5% OCV and 27 ps setup uncertainty. The SRAMs have a
 typical view only, under a 10% derate, so every timing and power figure that
@@ -59,11 +59,14 @@ includes them is an estimate.
 | gate-level simulation, equivalence, crossings | gatesim 22 of 22, equiv 6 of 6, crossings 12 of 12 | gatesim 22 of 22, equiv 6 of 6 against the synthesized netlist, crossings 12 of 12 | `signoff` |
 | coverage at least 90% of lines and branches | 100% of lines (654), 99.6% of branches (275 of 276) | same RTL | `signoff` coverage |
 | mutants | 29 of 30 and 19 of 20 control mutants caught; the survivors are shown unobservable or open in [tb/README.rst](tb/README.rst) | same RTL | `signoff` mutants |
-| static IR drop under 3% per rail | VDD 2.24% (15.7 mV), VSS 1.91% (13.4 mV); power 239.9 mW at TT on the workload | VDD 2.24%, VSS 1.91%; power 239.9 mW | `signoff` ir and power |
+| static IR drop under 3% per rail | VDD 2.24% (15.7 mV), VSS 1.91% (13.4 mV); power 239.9 mW at TT on the workload | VDD 2.24%, VSS 1.91%; power 239.9 mW (r19) | `signoff` ir and power |
 | routing, DRC, LVS | 0 router violations; no DRC rule beyond the stock blocks' classes; LVS clean (ASAP7 has no device deck: metal traced to the cells' pins) | 0 router violations (whole block routed again), DRC and LVS pass | `signoff` routing, drc, lvs |
-| revision B ECO rules: macros and tree frozen, at most 3% of cells added or moved, new flops on existing leaves and chains | | 206 cells added and 71 moved of 112,491 (0.25%; 0.29% of the synthesized cells by `signoff`), 4 removed; macros and clock tree unchanged; 8 new flops on existing leaves and chain 11; `signoff` frozen failed on an `except` entry that matched no change (mended since, see State) | `make check-revb`, `signoff` frozen |
+| revision B ECO rules: macros and tree frozen, at most 3% of cells added or moved, new flops on existing leaves and chains | | 244 cells added and 69 moved of 112,491 (0.28%; 0.33% of the synthesized cells by `signoff`), 16 removed; macros and clock tree unchanged; 8 new flops on existing leaves and chain 11; `signoff` frozen passes | `make check-revb`, `signoff` frozen |
 
 ## State
+
+Both revisions are signed off: revision A in runs r17 and r19, revision B
+in run r19 ([runs/r19_revb_signoff.rst](runs/r19_revb_signoff.rst)).
 
 Closed: the specification, the reference model with its checks, the RTL at
 `PORTS` = 1 and 2, the testbench with coverage in CI, the flow from
