@@ -253,7 +253,7 @@ include flow/views.mk
 # it; the hand-off views of both come last. Every part runs even after a failure, and the target
 # fails if any did. RECORD=--record writes the run's figures to runs/signoff.csv.
 RECORD ?=
-FINAL_CHECKS ?= check-final check-vt clock-report scan-sim four-state-sim
+FINAL_CHECKS ?= check-final check-vt clock-report clock-report-final scan-sim four-state-sim
 REVB_LOG = $(dir $(BUILD))revb.log
 # Revision B is judged alone, so it takes more cores
 REVB_SIGNOFF_JOBS ?= 12
@@ -286,6 +286,12 @@ clock-report: $(CTS_ODB)
 	CHECK_ODB=$< $(OPENROAD_CHECK) scripts/clock_report.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|license'; exit $${PIPESTATUS[0]}
 
+# The same report on the final layout with its extracted parasitics
+clock-report-final: $(FINAL_ODB)
+	mkdir -p $(BUILD)/reports/6_final
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD)/6_final.spef $(OPENROAD_CHECK) scripts/clock_report.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^OpenROAD\|^Features\|license' | tee $(BUILD)/reports/6_final/clock_report.txt; exit $${PIPESTATUS[0]}
+
 test-check-vt: $(FINAL_ODB)
 	tests/check_vt.sh $< $(BUILD)/tests/check_vt
 
@@ -295,7 +301,7 @@ test-clock-report: $(CTS_ODB)
 power-feed: $(BUILD)/2_6_pdn.odb scripts/power_feed.tcl
 	FEED_ODB=$< FEED_OUT=signoff/ldpc_slice.feed.toml $(OPENROAD_CHECK) scripts/power_feed.tcl
 
-.PHONY: check-vt clock-report test-check-vt test-clock-report power-feed
+.PHONY: check-vt clock-report clock-report-final test-check-vt test-clock-report power-feed
 
 .PHONY: signoff check-final
 
@@ -311,7 +317,7 @@ test-check-floorplan: $(PLACED_ODB)
 	tests/check_floorplan.sh $< $(BUILD)/2_1_scan.odb $(BUILD)/tests/check_floorplan
 
 early: $(PLACED_ODB)
-	signoff run signoff/ldpc_slice.toml --early $<
+	signoff run signoff/ldpc_slice.toml --early $< --out build/signoff/early
 
 flow-ci: $(BUILD)/3_1_global_place.odb
 	$(MAKE) check-floorplan early PLACED_ODB=$<
@@ -344,8 +350,27 @@ function:
 	signoff run signoff/ldpc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Continuous integration: the flow stops at global placement
-ci: model-check cases-check function
-	$(MAKE) flow-ci test-check-floorplan PLACED_ODB=$(BUILD)/3_1_global_place.odb
+# The testbench runs beside synthesis and placement, and the three checks of the placed database run
+# side by side. Each step writes its own log, which is shown when the step ends, with its time.
+CI_LOGS := build/ci
+ci_step = ( start=$$(date +%s); $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; code=$$?; \
+	cat $(CI_LOGS)/$(1).log; echo "ci step $(1): exit $$code after $$(( $$(date +%s) - start )) s"; exit $$code )
+CI_PLACED := PLACED_ODB=$(BUILD)/3_1_global_place.odb
+
+ci: model-check cases-check
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	$(call ci_step,function,function) & bench=$$!; \
+	$(call ci_step,place,$(BUILD)/3_1_global_place.odb) || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(call ci_step,early,early $(CI_PLACED)) & early=$$!; \
+	  $(call ci_step,check-floorplan,check-floorplan $(CI_PLACED)) & floorplan=$$!; \
+	  $(call ci_step,test-check-floorplan,test-check-floorplan $(CI_PLACED)) || status=1; \
+	  wait $$early || status=1; \
+	  wait $$floorplan || status=1; \
+	fi; \
+	wait $$bench || status=1; \
+	exit $$status
 
 # Proofs behind the mutants that the bench cannot catch (about 10 minutes, outside CI)
 mutant-proofs:

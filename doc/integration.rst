@@ -179,12 +179,25 @@ east of the keep-out's west edge end at its south edge. The chip's grid is
 expected to join them from M8 as ``plan.rst`` (Power) assumes.
 
 The static drop of the block and that of the chip add, so the limit of 3% of
-the supply on each rail is divided between the two levels. The block
-is signed off against the full 3% from its own M7 feed points, which are
-listed in ``signoff/ldpc_slice.feed.toml``, with each point taken as an ideal
-source. The chip must therefore deliver the supply at those points, and its
-own drop from the bumps to them comes on top. The share for that has to be
-agreed with the chip separately.
+the supply on each rail is divided between the two levels. The block's drop
+is measured from its own M7 feed points, which are listed in
+``signoff/ldpc_slice.feed.toml``, with each point taken as an ideal source.
+That measured drop is the block's share, and the chip gets the rest of the
+3% for its own drop from the bumps to those feed points. Both revisions have
+the same grid and the same drop (run r19, TT at 0.70 V, with the workload's
+activity and 3 mW and 5 mW for each macro, so these are estimates):
+
+======  ====================  =====================================
+rail    block, measured       left to the chip, bumps to feed points
+======  ====================  =====================================
+VDD     2.24% (15.7 mV)       0.76% (5.3 mV)
+VSS     1.91% (13.4 mV)       1.09% (7.6 mV)
+======  ====================  =====================================
+
+The chip's grid must therefore hold its drop to the block's feed points
+within 5.3 mV on ``VDD`` and 7.6 mV on ``VSS`` at the block's current, which is
+about 343 mA at 239.9 mW. If the block's activity or grid changes, its share
+is measured again and the chip's share follows.
 
 Timing budgets
 ==============

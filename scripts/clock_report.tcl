@@ -1,4 +1,4 @@
-# Clock latency and skew of clk and hclk at the slow and fast corners. CHECK_ODB names a database after the clock tree.
+# Clock latency and skew of clk and hclk at the slow and fast corners
 
 # Port registers must sit within 5% of the period or 30 ps of their clock's mean arrival, and we hold
 # them to the smaller of the two. Everything else is reported only.
@@ -21,13 +21,25 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
-# Constraints and parasitics as the flow has them after the tree
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# Constraints and parasitics
+# A routed database comes with its extracted parasitics (CHECK_SPEF), read once for each corner. After
+# the tree, the wires are estimated from placement as the flow estimates them there.
 set ::clock_tree_built 1
-read_constraints $::env(PROJECT_DIR)/constraints/ldpc_slice_func.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  read_constraints $::env(CHECK_SDC)
+} else {
+  read_constraints $::env(PROJECT_DIR)/constraints/ldpc_slice_func.sdc
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)]} {
+  foreach corner [dict keys $corners] { read_spef -corner $corner $::env(CHECK_SPEF) }
+  puts "parasitics: $::env(CHECK_SPEF), extracted"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "parasitics: estimated from placement"
+}
 
 # The timer searches arrivals only on demand, so both searches run before the path iterators below.
 sta::worst_slack_cmd max
