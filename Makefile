@@ -39,15 +39,18 @@ settings_of = $(if $(1),$(filter-out $(RECIPE_SETTINGS),$(patsubst env(%),%,$(so
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
 
 # The digest of a result is kept in the keys folder with its size and date, and is computed again
-# when either differs. In a dry run a result older than its own key is still to be rebuilt, so its
-# digest is written as pending. A dry run also keeps the old key beside a changed one, and when the
+# when either differs. Both files are written under a name of the writer's own and then moved into
+# place, since the checks of the placed database run side by side in CI and each refreshes the keys.
+# In a dry run a result older than its own key is still to be rebuilt, so its digest is written as
+# pending. A dry run also keeps the old key beside a changed one, and when the
 # next real run finds the old inputs again, the old key comes back with its old date, so that a dry
 # run costs no rebuild.
 define STAGE_KEY_SCRIPT
 set -eo pipefail
 key=$$1 dry_run=$$2 result=$$3 result_key=$$4
 shift 4
-trap 'rm -f "$$key.new"' EXIT
+new=$$key.new.$$$$
+trap 'rm -f "$$new"' EXIT
 {
   if [ -n "$$result" ]; then
     name=$${result##*/}
@@ -55,7 +58,7 @@ trap 'rm -f "$$key.new"' EXIT
       stamp=$$(stat -c '%s %y' "$$result")
       cache=$${key%/*}/$$name.sha256
       [ "$$(sed -n 2p "$$cache" 2>/dev/null)" = "$$stamp" ] \
-        || { sha256sum < "$$result" | cut -c1-64; echo "$$stamp"; } > "$$cache"
+        || { { sha256sum < "$$result" | cut -c1-64; echo "$$stamp"; } > "$$cache.$$$$"; mv -f "$$cache.$$$$" "$$cache"; }
       echo "from $$name $$(head -1 "$$cache")"
     else
       echo "from $$name pending"
@@ -64,16 +67,16 @@ trap 'rm -f "$$key.new"' EXIT
   while [ "$$1" != -- ]; do sha256sum "$$1"; shift; done
   shift
   printf '%s\n' "$$@"
-} > "$$key.new"
-if cmp -s "$$key.new" "$$key"; then
-  rm "$$key.new"
-elif cmp -s "$$key.new" "$$key.kept"; then
+} > "$$new"
+if cmp -s "$$new" "$$key"; then
+  rm "$$new"
+elif cmp -s "$$new" "$$key.kept"; then
   mv "$$key.kept" "$$key"
-  rm "$$key.new"
+  rm "$$new"
 else
-  [ ! -f "$$key" ] || { diff "$$key" "$$key.new" || true; } | sed -n "s/^> \([0-9a-f]\{64\}  \)\{0,1\}/key $${key##*/}: /p"
+  [ ! -f "$$key" ] || { diff "$$key" "$$new" || true; } | sed -n "s/^> \([0-9a-f]\{64\}  \)\{0,1\}/key $${key##*/}: /p"
   [ -z "$$dry_run" ] || [ -f "$$key.kept" ] || [ ! -f "$$key" ] || cp -p "$$key" "$$key.kept"
-  mv "$$key.new" "$$key"
+  mv "$$new" "$$key"
 fi
 [ -n "$$dry_run" ] || rm -f "$$key.kept"
 endef
