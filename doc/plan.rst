@@ -751,8 +751,27 @@ The wires to the pins get repeaters every 50 um.
 The repair runs twice on the cones of the revision B ports, with every other
 net held: first on placement parasitics, then on the global route of the
 whole block, which read the payload paths up to 30 ps worse. Both aim 10 ps
-above zero (``REVB_SETUP_MARGIN``). The whole block is then routed again on
-that global route.
+above zero (``REVB_SETUP_MARGIN``). Every signal net but the clock tree is
+then routed again on that global route.
+
+Clock wires
+-----------
+
+The clock tree keeps revision A's wires as well as its cells and nets. The
+route stage writes each clock net's wire back from revision A's database and
+holds it as a special net, whose shapes the router treats as fixed and
+neither routes nor checks. The rest of the block is routed around them, and
+then every clock net gets its wire back unchanged (``eco/revb_route.tcl``).
+Routing only the nets that the ECO changed, with every other wire kept,
+would have been the smaller change, but the router read many kept wires back
+as broken and stopped (runs/r20_revb_clock_wires.rst).
+
+The two leaf nets that take the clones need new wire. The router cannot add
+to a routed net, so the clones' clock pins and that of the nearest old sink
+on the same leaf are routed as a separate branch net while the leaf's old
+wire is held. The branch is then appended to the leaf's wire. Each of the two
+nets keeps every shape of revision A and gains only the branch.
+``make check-revb`` compares every clock net's shapes with revision A's.
 
 For the worst payload path of the trial below (a clone to
 ``payload_data[0]``, on global-route parasitics at the slow corner) the

@@ -15,7 +15,7 @@ REVB_DIR := $(abspath $(REVB))
 export REVB_SETUP_MARGIN REVB_DRT_END_ITER
 
 .PHONY: revb revb-signoff revb-checks check-revb check-revb-sdc test-check-revb test-check-revb-sdc revb-scan-sim \
-	revb-four-state-sim revb-check-vt
+	revb-four-state-sim revb-check-vt revb-clock-report
 
 revb: $(REVB)/6_final.gds
 
@@ -31,9 +31,11 @@ $(REVB)/1_eco.odb: $(REVB_START) eco/revb_eco.tcl constraints/ldpc_slice_revb_fu
 		constraints/ldpc_slice_common.sdc
 	$(call revb_stage,1_eco,revb_eco.tcl,$(OPENROAD))
 
+# The router's elapsed time and peak memory go to logs/2_route.time.
+REVB_ROUTE_TIMER = /usr/bin/time -f '%e s elapsed, peak %M kB' -o $(REVB_DIR)/logs/2_route.time
 $(REVB)/2_route.odb: $(REVB)/1_eco.odb $(if $(filter 1,$(REVB_ROUTE)),eco/revb_route.tcl)
 ifeq ($(REVB_ROUTE),1)
-	$(call revb_stage,2_route,revb_route.tcl,LD_PRELOAD=$(JEMALLOC) openroad -no_init -no_splash -exit -threads $(REVB_ROUTE_THREADS))
+	$(call revb_stage,2_route,revb_route.tcl,$(REVB_ROUTE_TIMER) env LD_PRELOAD=$(JEMALLOC) openroad -no_init -no_splash -exit -threads $(REVB_ROUTE_THREADS))
 else
 	cp $< $@
 endif
@@ -59,7 +61,7 @@ revb-signoff: $(REVB)/6_final.gds $(REVB)/6_final.odb
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	exit $$status
 
-REVB_CHECKS ?= check-revb check-revb-sdc revb-scan-sim revb-four-state-sim revb-check-vt
+REVB_CHECKS ?= check-revb check-revb-sdc revb-clock-report revb-scan-sim revb-four-state-sim revb-check-vt
 
 revb-checks:
 	status=0; \
@@ -73,6 +75,12 @@ check-revb: $(REVB)/6_final.odb
 check-revb-sdc: $(REVB)/6_final.odb
 	BUILD_DIR=$(REVB_DIR) CHECK_ODB=$< $(OPENROAD_CHECK) scripts/check_revb_sdc.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^\[WARNING STA-1212\|^OpenROAD\|^Features\|license'; exit $${PIPESTATUS[0]}
+
+revb-clock-report: $(REVB)/6_final.odb
+	mkdir -p $(REVB)/reports/6_final
+	CHECK_ODB=$< CHECK_SPEF=$(REVB)/6_final.spef CHECK_SDC=$(PROJECT_DIR)/constraints/ldpc_slice_revb_func.sdc \
+	  $(OPENROAD_CHECK) scripts/clock_report.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|license' \
+	  | tee $(REVB)/reports/6_final/clock_report.txt; exit $${PIPESTATUS[0]}
 
 revb-scan-sim: $(REVB)/6_final.odb
 	$(PYTHON) -B scripts/scan_shift.py --netlist $(REVB)/6_final.v --chains $(REVB)/reports/6_final/chains.txt \

@@ -55,6 +55,7 @@ verdict "macros" [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad ", 
 proc clock_tree {block} {
   set cells {}
   set sinks {}
+  set nets {}
   set pending {}
   foreach port {clk hclk} { lappend pending [list "port $port" [[$block findBTerm $port] getNet]] }
   while {[llength $pending]} {
@@ -75,11 +76,12 @@ proc clock_tree {block} {
       }
     }
     dict set sinks $driver [lsort $loads]
+    dict set nets $driver $net
   }
-  return [list $cells $sinks]
+  return [list $cells $sinks $nets]
 }
-lassign [clock_tree $before] cells_before sinks_before
-lassign [clock_tree $after] cells_after sinks_after
+lassign [clock_tree $before] cells_before sinks_before nets_before
+lassign [clock_tree $after] cells_after sinks_after nets_after
 
 set bad {}
 dict for {name place} $cells_before {
@@ -111,6 +113,53 @@ dict for {driver loads} $sinks_before {
 }
 verdict "clock tree" [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] :
   "[dict size $cells_before] buffers and gates in place, [dict size $sinks_before] nets with their sinks, [dict size $added_sinks] new flops on them"}]
+
+# Clock wires
+# A clock net whose sinks are unchanged keeps exactly revision A's wire shapes: each segment as a
+# rectangle on its layer, each via by name and place. A net that took new flops must keep every one of
+# them and may only add shapes of its own. Shapes are compared rather than the wire's entries, since
+# the same wire can be written in more than one order.
+source $::env(PROJECT_DIR)/eco/wires.tcl
+proc wire_geometry {net} {
+  if {[$net getWire] eq "NULL"} { return {} }
+  set shapes {}
+  foreach shape [wire_shapes $net] {
+    lassign $shape kind object
+    lappend shapes [list $kind [$object getName] {*}[lrange $shape 2 end]]
+  }
+  return [lsort -unique $shapes]
+}
+set bad {}
+set same 0
+set grown 0
+set kept_shapes 0
+set added_shapes 0
+dict for {driver net} $nets_before {
+  if {![dict exists $nets_after $driver]} continue
+  set other [dict get $nets_after $driver]
+  set name [$net getName]
+  set old [wire_geometry $net]
+  set new [wire_geometry $other]
+  set lost {}
+  foreach shape $old {
+    if {$shape ni $new} { lappend lost $shape }
+  }
+  if {[dict get $sinks_before $driver] eq [dict get $sinks_after $driver]} {
+    if {$old eq $new} {
+      incr same
+    } else {
+      lappend bad "$name: [llength $lost] of [llength $old] shapes not kept, [expr {[llength $new] - [llength $old] + [llength $lost]}] new"
+    }
+  } elseif {[llength $lost]} {
+    lappend bad "$name: [llength $lost] of [llength $old] shapes not kept, first [lindex $lost 0]"
+  } else {
+    incr grown
+    incr kept_shapes [llength $old]
+    incr added_shapes [expr {[llength $new] - [llength $old]}]
+  }
+}
+verdict "clock wires" [expr {![llength $bad]}] [expr {[llength $bad] ? "[llength $bad] nets: [join [lrange $bad 0 9] {, }]" :
+  "$same nets with revision A's wire shapes exactly; $grown nets with new flops keep all $kept_shapes of theirs and add $added_shapes"}]
 
 # Cells added or moved
 # Fill is removed and placed again by the ECO, so it is left out of both counts.

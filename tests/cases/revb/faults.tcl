@@ -49,6 +49,22 @@ proc new_flop {original name} {
 }
 
 switch $::env(FAULT) {
+  clock_wire_moved {
+    # One straight segment of a leaf net's wire, one M2 track (36 nm) to the north
+    source $::env(PROJECT_DIR)/eco/wires.tcl
+    set net [[[first_inst clkbuf_leaf_*] findITerm Y] getNet]
+    set entries [wire_entries $net]
+    for {set index 0} {$index < [llength $entries] - 2} {incr index} {
+      lassign [lrange $entries $index [expr {$index + 2}]] path first second
+      if {[lindex $path 0] ne "path" || [lindex $first 0] ne "point" || [lindex $second 0] ne "point"} continue
+      foreach offset {1 2} {
+        set point [lindex $entries [expr {$index + $offset}]]
+        lset entries [expr {$index + $offset}] [lreplace $point 2 2 [expr {[lindex $point 2] + 36}]]
+      }
+      break
+    }
+    write_wire $net $entries ROUTED
+  }
   macro_moved {
     shift [$block findInst u_bank5.u_plane2.u_macro] 48
   }

@@ -51,7 +51,8 @@ includes them is an estimate.
 | keep-out 0.2 W x 0.25 H at the north-east | blockage on M1 to M7, no straps, nothing inside | same | `make check-final` |
 | pin edges | LLR west, payload east, AHB, clocks and scan north | payload on the east half of the south edge, x = 231.1 to 285.6 um | `make check-final`, `make check-revb` |
 | SLVT at most 35% of cells | 3.6% of cells (3,930 of 107,876; 2.3% of cell area) | 3.7% of cells (3,989 of 108,104) | `make check-vt` |
-| port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report within 21.5 ps (limit 30 ps) | same tree | `signoff` clocks, `make clock-report` |
+| port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report on the final layout: within 26.2 ps (payload, SS; limit 30 ps) | not measured yet on the new route | `signoff` clocks, `make clock-report-final`, `make revb-clock-report` |
+| clock insertion delay and skew at the registers, final layout | `clk`: 385.6 ps mean, 89.0 ps skew at SS (228.5 and 49.2 at FF); `hclk`: 195.6 and 17.8 at SS (111.1 and 15.5 at FF) | not measured yet on the new route | `make clock-report-final`, `make revb-clock-report` |
 | clock-pin slew 60 ps at TT | 51.5 ps | same tree | `signoff` clocks |
 | slew, capacitance, fanout | no pin over at any corner (worst slew 288 ps of 320 ps) | no pin over at any corner | `signoff` electrical |
 | scan: 16 chains, no chain mixing clocks | 15 chains on `clk` (1,441 to 1,456 flops), 835 flops on `hclk`; all 22,571 flops shift | all 22,579 flops shift; chain 11 takes the 8 clones (1,458 flops) | `make scan-sim`, `make revb-scan-sim` |
@@ -65,8 +66,13 @@ includes them is an estimate.
 
 ## State
 
-Both revisions are signed off: revision A in runs r17 and r19, revision B
-in run r19 ([runs/r19_revb_signoff.rst](runs/r19_revb_signoff.rst)).
+Revision A is signed off (runs r17 and r19). Revision B was signed off in
+run r19 on a route that rerouted its clock nets. Its route stage now keeps
+revision A's clock wires (run r20,
+[runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)): 0 router
+violations and `make check-revb` passes with every clock shape kept, but
+`signoff` has not judged that database yet, and OpenROAD's extraction reads
+its hold at -3.3 ps. Revision B is therefore not signed off at this commit.
 
 Closed: the specification, the reference model with its checks, the RTL at
 `PORTS` = 1 and 2, the testbench with coverage in CI, the flow from
@@ -165,14 +171,27 @@ floorplan and scan targets. `.ci/run` passed in 28 minutes on commit
 34a8198, at the default 8 threads and with no HOME set, and in 49 minutes
 on commit ad1dd52 on a slower machine.
 
+The testbench now runs beside synthesis and placement, and the three checks
+of the placed database run side by side, each step with its own log and
+time. On commit c06dc60, on the slower machine with a detailed route of 7
+threads beside it, the steps took: synthesis 216 s, scan swap to power grid
+312 s, global placement 1,517 s, the testbench, coverage and mutants 322 s
+beside them, and the placed-database checks 258 s (from commit ba5aa79,
+after a race between them on the key files was fixed; that run rebuilt
+nothing and passed in 376 s). Global placement alone is longer than the 20
+minutes that the requirements aim at, so CI takes about 40 minutes on this
+machine; the whole of `.ci/run` has not been timed again since the change.
+
 `make signoff` builds revision A from the RTL to GDS, with the timing ECO
 on the routed database, and runs `signoff run signoff/ldpc_slice.toml` in
 both modes at all corners, then the project's own checks on the final
 layout: floorplan and scan targets, SLVT share, clock latency and
-port-register skew, the scan shift simulation through all 16 chains and the
-four-state simulation. Revision B is built from revision A's final database
+port-register skew (after the tree, and on the final layout with its
+extracted parasitics at both corners), the scan shift simulation through
+all 16 chains and the four-state simulation. Revision B is built from revision A's final database
 meanwhile (`make revb`), then judged by `signoff run
-signoff/ldpc_slice_revb.toml` and its own checks (ECO rules, SDC budgets,
+signoff/ldpc_slice_revb.toml` and its own checks (ECO rules with every
+clock net's wire shapes, SDC budgets, the clock report on its final layout,
 scan shift, four-state, SLVT share), and the hand-off views of both
 revisions are written last. It runs outside CI, and took 4 h 13 min in
 run r17 at `THREADS=7` (14 for routing): about 1 h 40 min to revision A's
