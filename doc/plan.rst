@@ -819,8 +819,9 @@ sets the margin. An earlier version of this
 table gave the LLR input hold figures as setup.
 
 The ECO changes 323 cells (244 added, 69 moved, the rest resized) and
-removes 16 of revision A's 112,491, and the whole block routes to 0
-violations in 69 minutes at 7 threads.
+removes 16 of revision A's 112,491. On run r19 the whole block was routed
+again, clock nets included, to 0 violations in 69 minutes at 7 threads; the
+route that keeps the clock wires (run r20) took 51 minutes.
 
 The first version of the ECO moved only the payload. It left ``llr_valid``
 28.3 ps short at ``u_llr_writer.ready_q`` in the release run

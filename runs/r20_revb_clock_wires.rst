@@ -112,8 +112,8 @@ leaf net's wire by one M2 track (36 nm), and the check fails on it::
 Results
 -------
 
-The last run, ``make THREADS=7 build/revb/2_route.odb`` at commit-to-be
-state of ``eco/revb_route.tcl``, took 3,038 s (50.6 min) at 7 threads with a
+The last run, ``make THREADS=7 build/revb/2_route.odb`` with this commit's
+``eco/revb_route.tcl``, took 3,038 s (50.6 min) at 7 threads with a
 peak of 21.9 GB (``/usr/bin/time``), and the router ended at 0 violations
 after its fifth iteration (27,649 markers after the first). None of the
 8,009 held nets was given a wire by the router (``reports/2_route/clock_wires.txt``).

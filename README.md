@@ -115,6 +115,11 @@ What closed revision A since run r10, the first full pass:
 
 Open:
 
+- Revision B's new route (run r20) has not been through `signoff`, its
+  clock report or `make test-check-revb`; its OpenROAD hold reads -3.3 ps.
+  The clock figures of revision B's final layout are not measured yet.
+- CI takes about 40 minutes, over the 20 that the requirements aim at,
+  because global placement alone takes about 25 minutes.
 - Run r19's `make signoff` did not finish as one run. Revision B's sign-off
   was started by hand on its database while revision A was judged, and the
   copy that `make signoff` starts was stopped, so that run ended with exit
