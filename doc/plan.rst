@@ -773,6 +773,29 @@ wire is held. The branch is then appended to the leaf's wire. Each of the two
 nets keeps every shape of revision A and gains only the branch.
 ``make check-revb`` compares every clock net's shapes with revision A's.
 
+Hold on the routed database
+---------------------------
+
+The route lays every signal wire again, so the coupling on the kept clock
+wires and on the data wires is not revision A's. A path that met hold on
+revision A by a few picoseconds can then miss it: on run r20's route, OpenROAD's
+extraction read ``u_decision_unit.decoded_positions[16]`` to
+``u_decision_unit.capture[48]`` (a flop and an inverter) at -3.3 ps at the
+fast corner, against +3.5 ps on revision A, because the capturing gated
+branch arrived 14.5 ps later and the launching leaf 7.6 ps later. A delay
+buffer would need another route of every signal net. The hold stage
+(``eco/revb_hold.tcl``) therefore works by threshold-voltage swaps only: a
+cell in a slower flavor (SLVT to LVT to RVT) has the same footprint and pin
+shapes in this kit, so no wire and no place changes. For each endpoint
+below ``REVB_HOLD_MARGIN`` (3 ps) the data cells of its worst hold path,
+from the gate next to the endpoint back to the launching register, are
+tried in turn, and a swap stays only if the endpoint's hold slack rises and
+the setup slack through the cell stays at ``REVB_HOLD_SETUP_MARGIN``
+(10 ps) or more. The walk stops at the launching register, and a candidate
+that drives a clock net stops the stage with an error, so the frozen tree is
+never touched. The stage fails if any hold miss is left or if setup fell
+below zero. Each swap counts as a changed cell in the ECO's 3%.
+
 For the worst payload path of the trial below (a clone to
 ``payload_data[0]``, on global-route parasitics at the slow corner) the
 budget is:

@@ -10,9 +10,14 @@ REVB_SETUP_MARGIN ?= 10
 REVB_ROUTE         ?= 1
 REVB_ROUTE_THREADS ?= 7
 REVB_DRT_END_ITER  ?= 64
+# Hold repair on the routed database by threshold-voltage swaps (eco/revb_hold.tcl): endpoints below
+# REVB_HOLD_MARGIN (ps) are repaired where the setup slack through the swapped cell stays at
+# REVB_HOLD_SETUP_MARGIN (ps) or more.
+REVB_HOLD_MARGIN       ?= 3
+REVB_HOLD_SETUP_MARGIN ?= 10
 
 REVB_DIR := $(abspath $(REVB))
-export REVB_SETUP_MARGIN REVB_DRT_END_ITER
+export REVB_SETUP_MARGIN REVB_DRT_END_ITER REVB_HOLD_MARGIN REVB_HOLD_SETUP_MARGIN
 
 .PHONY: revb revb-signoff revb-checks check-revb check-revb-sdc test-check-revb test-check-revb-sdc revb-scan-sim \
 	revb-four-state-sim revb-check-vt revb-clock-report
@@ -40,7 +45,10 @@ else
 	cp $< $@
 endif
 
-$(REVB)/6_final.odb: $(REVB)/2_route.odb eco/revb_final.tcl
+$(REVB)/3_hold.odb: $(REVB)/2_route.odb eco/revb_hold.tcl
+	$(call revb_stage,3_hold,revb_hold.tcl,$(OPENROAD))
+
+$(REVB)/6_final.odb: $(REVB)/3_hold.odb eco/revb_final.tcl
 	$(call revb_stage,6_final,revb_final.tcl,$(OPENROAD))
 
 # The GDS is streamed by the flow's KLayout script from a work folder of its own, as for revision A.

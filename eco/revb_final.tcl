@@ -1,7 +1,7 @@
 # Fill, supplies, the revision B database, DEF, netlist and scan chains, then extracted timing
 
 source $::env(PROJECT_DIR)/flow/load.tcl
-read_db $build/2_route.odb
+read_db $build/3_hold.odb
 set block [ord::get_db_block]
 set reports $build/reports/6_final
 file mkdir $reports
