@@ -70,9 +70,15 @@ Revision A is signed off (runs r17 and r19). Revision B was signed off in
 run r19 on a route that rerouted its clock nets. Its route stage now keeps
 revision A's clock wires (run r20,
 [runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)): 0 router
-violations and `make check-revb` passes with every clock shape kept, but
-`signoff` has not judged that database yet, and OpenROAD's extraction reads
-its hold at -3.3 ps. Revision B is therefore not signed off at this commit.
+violations and `make check-revb` passes with every clock shape kept.
+OpenROAD's extraction read that route's hold at -3.3 ps (one flop-to-flop
+path into a gated branch), so a hold stage now follows the route
+(`eco/revb_hold.tcl`, described in the plan under "Hold on the routed
+database"): it swaps data cells to a slower threshold voltage of the same
+footprint, which moves no wire. On run r20's route it swapped three
+launching registers and one buffer to RVT and read hold +3.2 ps and setup
++7.8 ps. `signoff` has not judged that database yet, so revision B is not
+signed off at this commit; its figures in the table are run r19's.
 
 Closed: the specification, the reference model with its checks, the RTL at
 `PORTS` = 1 and 2, the testbench with coverage in CI, the flow from
@@ -115,9 +121,9 @@ What closed revision A since run r10, the first full pass:
 
 Open:
 
-- Revision B's new route (run r20) has not been through `signoff`, its
-  clock report or `make test-check-revb`; its OpenROAD hold reads -3.3 ps.
-  The clock figures of revision B's final layout are not measured yet.
+- Revision B's new route (run r20) and its hold stage have not been through
+  `signoff`, its clock report or `make test-check-revb`. The clock figures
+  of revision B's final layout are not measured yet.
 - CI takes about 40 minutes, over the 20 that the requirements aim at,
   because global placement alone takes about 25 minutes.
 - Run r19's `make signoff` did not finish as one run. Revision B's sign-off
