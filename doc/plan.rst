@@ -794,7 +794,13 @@ the setup slack through the cell stays at ``REVB_HOLD_SETUP_MARGIN``
 (10 ps) or more. The walk stops at the launching register, and a candidate
 that drives a clock net stops the stage with an error, so the frozen tree is
 never touched. The stage fails if any hold miss is left or if setup fell
-below zero. Each swap counts as a changed cell in the ECO's 3%.
+below zero. A swap is a resize in place: the ECO's 3% counts added and
+moved cells (as the requirements word it), so the swaps do not raise it, and
+the stage lists each one in ``reports/3_hold/swaps.txt``. The
+database is written from a fresh copy of the routed one with only the swaps
+made in it: extraction re-encodes every wire in memory (the same metal in
+other segments), and a first version that wrote the extracted session's
+database failed the clock-wire check on 7,669 nets.
 
 For the worst payload path of the trial below (a clone to
 ``payload_data[0]``, on global-route parasitics at the slow corner) the

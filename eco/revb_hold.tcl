@@ -12,6 +12,7 @@
 # A swap stays only if the endpoint's hold slack rises and the worst setup slack through the cell
 # stays at REVB_HOLD_SETUP_MARGIN (ps) or more; otherwise it is undone. The stage fails if any
 # endpoint is still below zero hold slack, or if the block's worst setup slack fell below zero.
+# Nothing but the swapped masters differs between the routed database and the one written here.
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 read_db $build/2_route.odb
@@ -112,7 +113,7 @@ for {set round 1} {$round <= 10} {incr round} {
       set old [$inst getMaster]
       set new [slower [$old getName]]
       if {$new eq ""} continue
-      $inst swapMaster $new
+      if {![$inst swapMaster $new]} { error "$name: swap to [$new getName] failed" }
       set after [endpoint_hold $endpoint]
       set setup [setup_through $name]
       if {$after > $slack && $setup >= $setup_margin} {
@@ -143,4 +144,17 @@ file delete $build/3_hold.spef
 
 if {$worst_hold < 0} { error "hold still missed: worst hold slack [format %.1f $worst_hold] ps" }
 if {$worst_setup < 0} { error "the swaps broke setup: worst setup slack [format %.1f $worst_setup] ps" }
-write_db $build/3_hold.odb
+
+# The database is written from a fresh copy of the routed one with only the swaps made in it. The
+# extraction above re-encodes every wire in memory (the same metal in other segments), and the rule
+# check compares each clock net's shapes with revision A's, so this session's wires are not stored.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $build/2_route.odb
+set fresh_block [[$fresh getChip] getBlock]
+foreach name [lsort -unique $swapped] {
+  set master [[[$block findInst $name] getMaster] getName]
+  set inst [$fresh_block findInst $name]
+  if {$inst eq "NULL"} { error "$name is not in the routed database" }
+  if {![$inst swapMaster [$fresh findMaster $master]]} { error "$name: swap to $master failed" }
+}
+odb::write_db $fresh $build/3_hold.odb
