@@ -252,25 +252,34 @@ include flow/views.mk
 
 # Sign-off
 # The signoff command judges both modes at both corners, then the project's own checks run on the
-# final layout. Revision B is built from revision A's final database meanwhile, and is judged after
-# it; the hand-off views of both come last. Every part runs even after a failure, and the target
-# fails if any did. RECORD=--record writes the run's figures to runs/signoff.csv.
+# final layout. Revision B is built from revision A's final database meanwhile, and is judged, with
+# its own checks, as soon as it is built, beside revision A's checks: on this machine each sign-off
+# takes about two hours, most of it in two single-process items, so judging the revisions one after
+# the other made the run about 1.5 hours longer. Revision B's sign-off prints to REVB_SIGNOFF_LOG,
+# which is shown when it ends. The hand-off views of both are written too. Every part runs even after
+# a failure, and the target fails if any did. RECORD=--record writes each run's figures to
+# runs/signoff.csv.
 RECORD ?=
 FINAL_CHECKS ?= check-final check-vt clock-report clock-report-final scan-sim four-state-sim
 REVB_LOG = $(dir $(BUILD))revb.log
-# Revision B is judged alone, so it takes more cores
-REVB_SIGNOFF_JOBS ?= 12
+REVB_SIGNOFF_LOG = $(dir $(BUILD))revb_signoff.log
+REVB_VIEWS_LOG = $(dir $(BUILD))views_revb.log
+REVB_SIGNOFF_JOBS ?= 8
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(SYNTH_NETLIST)
-	status=0; \
-	$(MAKE) --no-print-directory revb > $(REVB_LOG) 2>&1 & revb_build=$$!; \
+	status=0; rm -f $(REVB_SIGNOFF_LOG); \
+	( $(MAKE) --no-print-directory revb > $(REVB_LOG) 2>&1 || { tail -20 $(REVB_LOG); exit 1; }; \
+	  $(MAKE) --no-print-directory views-revb > $(REVB_VIEWS_LOG) 2>&1 & revb_views=$$!; \
+	  revb_status=0; \
+	  $(MAKE) --no-print-directory revb-signoff SIGNOFF_JOBS=$(REVB_SIGNOFF_JOBS) > $(REVB_SIGNOFF_LOG) 2>&1 || revb_status=1; \
+	  wait $$revb_views || { tail -20 $(REVB_VIEWS_LOG); revb_status=1; }; \
+	  exit $$revb_status ) & revb=$$!; \
 	signoff run signoff/ldpc_slice.toml -j $(SIGNOFF_JOBS) $(RECORD) || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory views || status=1; \
-	wait $$revb_build || { tail -20 $(REVB_LOG); status=1; }; \
-	$(MAKE) --no-print-directory views-revb > $(dir $(BUILD))views_revb.log 2>&1 & revb_views=$$!; \
-	$(MAKE) --no-print-directory revb-signoff SIGNOFF_JOBS=$(REVB_SIGNOFF_JOBS) || status=1; \
-	wait $$revb_views || { tail -20 $(dir $(BUILD))views_revb.log; status=1; }; \
+	wait $$revb || status=1; \
+	echo "revision B sign-off and checks ($(REVB_SIGNOFF_LOG)):"; \
+	cat $(REVB_SIGNOFF_LOG) 2>/dev/null || { echo "no revision B sign-off log"; status=1; }; \
 	exit $$status
 
 check-final: $(BUILD)/6_final.odb

@@ -179,8 +179,9 @@ vectors and compares them, runs `signoff run --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, runs
 `signoff run --early` on the placed database, and holds the placement to the
 floorplan and scan targets. `.ci/run` passed in 28 minutes on commit
-34a8198, at the default 8 threads and with no HOME set, and in 49 minutes
-on commit ad1dd52 on a slower machine.
+34a8198, at the default 8 threads and with no HOME set, in 49 minutes on
+commit ad1dd52 on a slower machine, and in 41 minutes (2,468 s) on commit
+8bceff6.
 
 The testbench now runs beside synthesis and placement, and the three checks
 of the placed database run side by side, each step with its own log and
@@ -191,7 +192,7 @@ beside them, and the placed-database checks 258 s (from commit ba5aa79,
 after a race between them on the key files was fixed; that run rebuilt
 nothing and passed in 376 s). Global placement alone is longer than the 20
 minutes that the requirements aim at, so CI takes about 40 minutes on this
-machine; the whole of `.ci/run` has not been timed again since the change.
+machine (41 minutes on commit 8bceff6, above).
 
 `make signoff` builds revision A from the RTL to GDS, with the timing ECO
 on the routed database, and runs `signoff run signoff/ldpc_slice.toml` in
@@ -200,15 +201,21 @@ layout: floorplan and scan targets, SLVT share, clock latency and
 port-register skew (after the tree, and on the final layout with its
 extracted parasitics at both corners), the scan shift simulation through
 all 16 chains and the four-state simulation. Revision B is built from revision A's final database
-meanwhile (`make revb`), then judged by `signoff run
+meanwhile (`make revb`: the ECO, the route that keeps revision A's clock
+wires, the hold stage and the final stage) and judged as soon as it is
+built, beside revision A's checks, by `signoff run
 signoff/ldpc_slice_revb.toml` and its own checks (ECO rules with every
 clock net's wire shapes, SDC budgets, the clock report on its final layout,
-scan shift, four-state, SLVT share), and the hand-off views of both
-revisions are written last. It runs outside CI, and took 4 h 13 min in
+scan shift, four-state, SLVT share); its output goes to
+`build/revb_signoff.log` and is printed when it ends. The hand-off views of
+both revisions are written too. It runs outside CI, and took 4 h 13 min in
 run r17 at `THREADS=7` (14 for routing): about 1 h 40 min to revision A's
 GDS, 72 minutes for its sign-off beside revision B's build, and
-64 minutes for revision B's sign-off. On the slower machine of run r19,
-revision A took 2 h 42 min to GDS and 1 h 55 min for its sign-off. `RECORD=--record` writes the
+64 minutes for revision B's sign-off, which then came after revision A's. On
+the slower machine of run r19, revision A took 2 h 42 min to GDS and 1 h 55
+min for its sign-off; judging revision B beside revision A's checks is meant
+to take the one-after-the-other wait out of such a run, which has not been
+timed yet. `RECORD=--record` writes the
 figures to `runs/signoff.csv`, and what is not met yet stands in
 `signoff/pending`.
 
@@ -216,7 +223,9 @@ Every stage's result depends on a key file in `build/flow/keys` that lists
 the content of its inputs (the result it starts from, its scripts and
 constraints, the settings it reads, the tool version), so `make` reruns a
 stage only when one of them changed, and stops when a rerun stage gives the
-same result. `make -n` shows what would run. `DRT_END_ITER` bounds the
+same result. `make -n` shows what a stage target would run; a target whose
+recipe calls make, such as `signoff` or `revb-signoff`, runs those calls
+even under `-n`. `DRT_END_ITER` bounds the
 detailed router's iterations (0 to `DRT_END_ITER`), and a route that is cut
 off resumes from its last iteration's snapshot. `ROUTE_THREADS` (14) sets
 the routing stages' threads, and `ECO=0` passes the routed database to the
