@@ -15,9 +15,12 @@ REVB_DRT_END_ITER  ?= 64
 # REVB_HOLD_SETUP_MARGIN (ps) or more.
 REVB_HOLD_MARGIN       ?= 3
 REVB_HOLD_SETUP_MARGIN ?= 10
+# Then endpoints below REVB_SETUP_SWAP_MARGIN (ps) of setup slack get faster flavors where the hold
+# slack through the cell stays at REVB_HOLD_MARGIN or more.
+REVB_SETUP_SWAP_MARGIN ?= 10
 
 REVB_DIR := $(abspath $(REVB))
-export REVB_SETUP_MARGIN REVB_DRT_END_ITER REVB_HOLD_MARGIN REVB_HOLD_SETUP_MARGIN
+export REVB_SETUP_MARGIN REVB_DRT_END_ITER REVB_HOLD_MARGIN REVB_HOLD_SETUP_MARGIN REVB_SETUP_SWAP_MARGIN
 
 .PHONY: revb revb-signoff revb-checks check-revb check-revb-sdc test-check-revb test-check-revb-sdc revb-scan-sim \
 	revb-four-state-sim revb-check-vt revb-clock-report

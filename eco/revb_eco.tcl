@@ -566,6 +566,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach net $held { $net setDoNotTouch 0 }
 
 # Only new, resized and moved cells are legalized; the rest are locked meanwhile.
+# Revision A's clock wires stay as they are, so no legalized cell may put metal on one
+# (eco/clock_clearance.tcl). A cell that does is moved by one row, then two, then three, up and down
+# in turn, then by 1 um to either side, from where legalization first put it, and legalized again.
+source $::env(PROJECT_DIR)/eco/wires.tcl
+source $::env(PROJECT_DIR)/eco/clock_clearance.tcl
 proc legalize {block cells_before} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -575,10 +580,46 @@ proc legalize {block cells_before} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} { lappend free $inst }
+  }
   detailed_placement
+  if {![llength $free]} {
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    return
+  }
+  if {![info exists ::clock_grid]} { set ::clock_grid [clock_shape_grid $block] }
+  set row [[[lindex $free 0] getMaster] getHeight]
+  set offsets [list [list 0 $row] [list 0 -$row] [list 0 [expr {2 * $row}]] [list 0 [expr {-2 * $row}]] \
+    [list 0 [expr {3 * $row}]] [list 0 [expr {-3 * $row}]] {1000 0} {-1000 0}]
+  set start {}
+  set out [open $::reports/clock_clearance.txt a]
+  puts $out "legalization of [llength $free] cells"
+  for {set round 0} {1} {incr round} {
+    set conflicts [clock_conflicts $free $::clock_grid]
+    foreach conflict $conflicts { puts $out "  round $round: [join $conflict { }]" }
+    if {![llength $conflicts]} break
+    if {$round == [llength $offsets]} {
+      close $out
+      error "[llength $conflicts] places where a legalized cell meets a clock wire after $round rounds"
+    }
+    foreach name [lsort -unique [lmap conflict $conflicts { lindex $conflict 0 }]] {
+      set inst [$block findInst $name]
+      if {![dict exists $start $name]} { dict set start $name [$inst getLocation] }
+      lassign [dict get $start $name] x y
+      lassign [lindex $offsets $round] dx dy
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+      puts $out "  round $round: $name from $x $y moved by $dx $dy"
+    }
+    detailed_placement
+  }
+  puts $out "  clear of every clock wire after [expr {$round}] rounds of moves"
+  close $out
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 }
+file delete $reports/clock_clearance.txt
 set_cell_padding
 legalize $block $cells_before
 

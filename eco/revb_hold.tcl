@@ -1,4 +1,4 @@
-# Hold repair of revision B on its routed database, by threshold-voltage swaps only
+# Hold and setup repair of revision B on its routed database, by threshold-voltage swaps only
 #
 # The route stage lays every signal wire again, so the coupling on the kept clock wires and on the
 # data wires differs from revision A's, and a short path that met hold on revision A by a few
@@ -130,6 +130,83 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   if {!$progress} break
 }
+
+# Setup by the same means, the other way
+# The route moves setup as much as hold: run r20's route read the LLR input path to
+# u_llr_writer.in_accept 7.8 ps above its budget here and 1.7 ps at sign-off. For each endpoint below
+# REVB_SETUP_SWAP_MARGIN (ps), the data cells of its worst setup path, from the gate next to the
+# endpoint back to the launching register or input port, are tried in the next faster flavor (RVT to
+# LVT to SLVT). A swap stays only if the endpoint's setup slack rises and the hold slack through the
+# cell stays at REVB_HOLD_MARGIN or more.
+proc faster {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavor]} { return "" }
+  set next [dict get {R L L SL SL ""} $flavor]
+  if {$next eq ""} { return "" }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  if {$master eq "NULL"} { return "" }
+  return $master
+}
+proc hold_through {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc endpoint_setup {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} { set object [get_ports $name] }
+  return [get_property $object slack_max]
+}
+set setup_target $::env(REVB_SETUP_SWAP_MARGIN)
+puts $out "setup swap margin $setup_target ps; after the hold swaps: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+set sped {}
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target]
+  if {[llength $ends] == 0} break
+  set work {}
+  foreach path_end $ends {
+    set pins [[$path_end path] pins]
+    set endpoint [get_full_name [lindex $pins 0]]
+    set cells {}
+    foreach pin [lrange $pins 1 end] {
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} break
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
+      if {[is_register $inst]} break
+    }
+    lappend work $endpoint $cells
+  }
+  set progress 0
+  foreach {endpoint cells} $work {
+    set slack [endpoint_setup $endpoint]
+    if {$slack >= $setup_target} continue
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {[clocking $inst]} { error "$name is on the clock network" }
+      set old [$inst getMaster]
+      set new [faster [$old getName]]
+      if {$new eq ""} continue
+      if {![$inst swapMaster $new]} { error "$name: swap to [$new getName] failed" }
+      set after [endpoint_setup $endpoint]
+      set hold [hold_through $name]
+      if {$after > $slack + 0.05 && $hold >= $hold_margin} {
+        puts $out "setup round $round: $endpoint setup [format %.1f $slack] -> [format %.1f $after] ps: $name [$old getName] -> [$new getName], hold through it [format %.1f $hold] ps"
+        lappend swapped $name
+        lappend sped $name
+        set slack $after
+        set progress 1
+        if {$slack >= $setup_target} break
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  if {!$progress} break
+}
+puts $out "setup swaps: [llength [lsort -unique $sped]] cells"
 
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

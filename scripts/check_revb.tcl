@@ -187,6 +187,27 @@ set share [expr {100.0 * ($added + $moved) / $total}]
 verdict "cells added or moved" [expr {$share <= 3.0}] \
   [format "%d added and %d moved of %d, %.2f%% (limit 3%%); %d removed" $added $moved $total $share $removed]
 
+# Clearance of the clock wires
+# The clock wires are revision A's and the router did not route them again, so a cell that the ECO
+# added, moved or resized must not put metal on one (eco/clock_clearance.tcl): a shape of another net
+# or an obstruction on M1 or M2, overlapping a clock wire or nearer than 18 nm.
+source $::env(PROJECT_DIR)/eco/clock_clearance.tcl
+set changed {}
+foreach inst [$after getInsts] {
+  if {[is_fill $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+  set old [$before findInst [$inst getName]]
+  if {$old ne "NULL" && [place_of $old] eq [place_of $inst]} continue
+  lappend changed $inst
+}
+set conflicts [clock_conflicts $changed [clock_shape_grid $after]]
+set bad [lmap conflict [lrange $conflicts 0 4] {
+  lassign $conflict cell what layer box net clock_box gap
+  format "%s %s (%s) %s %s at %s" $cell $what $layer [expr {$gap > 0 ? "within $gap nm of" : "on"}] $net $clock_box
+}]
+verdict "clock clearance" [expr {![llength $conflicts]}] [expr {[llength $conflicts] ?
+  "[llength $conflicts] places: [join $bad {; }]" :
+  "[llength $changed] cells added, moved or resized keep their M1 and M2 metal clear of every clock wire"}]
+
 # Scan chains
 # Each chain is traced from scan_in[i] along SI and QN, through the buffers and delay cells of hold repair.
 proc loads_of {net} {

@@ -47,6 +47,7 @@ macro_moved FAIL macros
 clock_buffer_moved FAIL clock tree
 clock_sink_swapped FAIL clock tree
 clock_wire_moved FAIL clock wires
+cell_on_clock_via FAIL clock clearance
 flop_unchained FAIL new flops
 flop_new_leaf FAIL new flops
 flop_stitched PASS new flops

@@ -65,6 +65,18 @@ switch $::env(FAULT) {
     }
     write_wire $net $entries ROUTED
   }
+  cell_on_clock_via {
+    # A new flop moved onto an old flop of another leaf, whose clock via stack lands on its M1 pin
+    set clone [first_inst u_decision_unit.offer_pointer_clone0]
+    set clone_net [[$clone findITerm CLK] getNet]
+    foreach inst [$block getInsts] {
+      if {![string match SDFHx1* [[$inst getMaster] getName]] || [string match *offer_pointer* [$inst getName]]} continue
+      if {[[$inst findITerm CLK] getNet] eq $clone_net} continue
+      $clone setLocation {*}[$inst getLocation]
+      $clone setOrient [$inst getOrient]
+      break
+    }
+  }
   macro_moved {
     shift [$block findInst u_bank5.u_plane2.u_macro] 48
   }
