@@ -773,6 +773,23 @@ wire is held. The branch is then appended to the leaf's wire. Each of the two
 nets keeps every shape of revision A and gains only the branch.
 ``make check-revb`` compares every clock net's shapes with revision A's.
 
+Clearance of the kept clock wires
+---------------------------------
+
+The router treats the kept clock wires as fixed and checks nothing against
+them, so a cell that the ECO places under one goes unseen until sign-off.
+Some cells carry metal above M1: SDFHx1's SE pin has an M2 bar across the
+cell. On run r21 a new flop (``offer_pointer_clone3``) sat with that bar on
+the M2 wire of a gated leaf net, and ``signoff``'s LVS found the short. The
+ECO's legalization therefore checks every cell that it places against the
+clock wires (``eco/clock_clearance.tcl``): each M1 and M2 shape of another
+net and each obstruction, against each clock wire shape on the same layer,
+with an overlap or a gap under 18 nm. A cell that meets one is moved by one,
+two and three rows up and down in turn, then 1 um to either side, and
+legalized again; the stage fails if any is left
+(``reports/1_eco/clock_clearance.txt``). ``make check-revb`` holds the final
+database to the same rule for every cell added, moved or resized.
+
 Hold on the routed database
 ---------------------------
 
@@ -797,6 +814,13 @@ never touched. The stage fails if any hold miss is left or if setup fell
 below zero. A swap is a resize in place: the ECO's 3% counts added and
 moved cells (as the requirements word it), so the swaps do not raise it, and
 the stage lists each one in ``reports/3_hold/swaps.txt``. The
+route moves setup too: on run r20's route with the hold swaps (run r21) the
+LLR input path to ``u_llr_writer.in_accept`` read +7.8 ps here and +1.7 ps
+at sign-off. So the
+stage then takes each endpoint below ``REVB_SETUP_SWAP_MARGIN`` (10 ps) of
+setup and tries the cells of its worst path in the next faster flavor
+(RVT to LVT to SLVT), keeping a swap only if the endpoint's setup rises and
+the hold slack through the cell stays at ``REVB_HOLD_MARGIN`` or more. The
 database is written from a fresh copy of the routed one with only the swaps
 made in it: extraction re-encodes every wire in memory (the same metal in
 other segments), and a first version that wrote the extracted session's

@@ -31,9 +31,12 @@ Revision B's figures come from run r19
 that its `make signoff` built, with the ECO that splits `ready_q`'s next
 state into cofactors. Revision B is signed off too: its `signoff run
 signoff/ldpc_slice_revb.toml` ended with `SIGNOFF PASS ldpc_slice_revb: 28
-passed`, and its own checks passed. Both verdicts rest on the SRAMs'
-typical view (see below). The two revisions have not yet passed in one
-uninterrupted `make signoff` (see State).
+passed`, and its own checks passed. That database rerouted the clock nets;
+the flow at this commit keeps revision A's clock wires, and its revision B
+is not signed off (see State), so revision B's column gives run r19's
+sign-off figures except where a row names run r21. Both verdicts rest on the
+SRAMs' typical view (see below). The two revisions have not yet passed in
+one uninterrupted `make signoff`.
 
 Timing is at SS with 5% OCV and 27 ps setup uncertainty. The SRAMs have a
 typical view only, under a 10% derate, so every timing and power figure that
@@ -51,8 +54,8 @@ includes them is an estimate.
 | keep-out 0.2 W x 0.25 H at the north-east | blockage on M1 to M7, no straps, nothing inside | same | `make check-final` |
 | pin edges | LLR west, payload east, AHB, clocks and scan north | payload on the east half of the south edge, x = 231.1 to 285.6 um | `make check-final`, `make check-revb` |
 | SLVT at most 35% of cells | 3.6% of cells (3,930 of 107,876; 2.3% of cell area) | 3.7% of cells (3,989 of 108,104) | `make check-vt` |
-| port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report on the final layout: within 26.2 ps (payload, SS; limit 30 ps) | not measured yet on the new route | `signoff` clocks, `make clock-report-final`, `make revb-clock-report` |
-| clock insertion delay and skew at the registers, final layout | `clk`: 385.6 ps mean, 89.0 ps skew at SS (228.5 and 49.2 at FF); `hclk`: 195.6 and 17.8 at SS (111.1 and 15.5 at FF) | not measured yet on the new route | `make clock-report-final`, `make revb-clock-report` |
+| port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report on the final layout: within 26.2 ps (payload, SS; limit 30 ps) | own report on run r21's final layout (not signed off): within 27.3 ps (payload, SS; limit 30 ps) | `signoff` clocks, `make clock-report-final`, `make revb-clock-report` |
+| clock insertion delay and skew at the registers, final layout | `clk`: 385.6 ps mean, 89.0 ps skew at SS (228.5 and 49.2 at FF); `hclk`: 195.6 and 17.8 at SS (111.1 and 15.5 at FF) | run r21's final layout (not signed off): `clk` 407.3 ps mean, 92.4 ps skew at SS (242.4 and 53.3 at FF); `hclk` 195.3 and 19.3 at SS (111.0 and 16.0 at FF) | `make clock-report-final`, `make revb-clock-report` |
 | clock-pin slew 60 ps at TT | 51.5 ps | same tree | `signoff` clocks |
 | slew, capacitance, fanout | no pin over at any corner (worst slew 288 ps of 320 ps) | no pin over at any corner | `signoff` electrical |
 | scan: 16 chains, no chain mixing clocks | 15 chains on `clk` (1,441 to 1,456 flops), 835 flops on `hclk`; all 22,571 flops shift | all 22,579 flops shift; chain 11 takes the 8 clones (1,458 flops) | `make scan-sim`, `make revb-scan-sim` |
@@ -67,18 +70,23 @@ includes them is an estimate.
 ## State
 
 Revision A is signed off (runs r17 and r19). Revision B was signed off in
-run r19 on a route that rerouted its clock nets. Its route stage now keeps
+run r19 on a route that rerouted its clock nets; its route stage now keeps
 revision A's clock wires (run r20,
-[runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)): 0 router
-violations and `make check-revb` passes with every clock shape kept.
-OpenROAD's extraction read that route's hold at -3.3 ps (one flop-to-flop
-path into a gated branch), so a hold stage now follows the route
-(`eco/revb_hold.tcl`, described in the plan under "Hold on the routed
-database"): it swaps data cells to a slower threshold voltage of the same
-footprint, which moves no wire. On run r20's route it swapped three
-launching registers and one buffer to RVT and read hold +3.2 ps and setup
-+7.8 ps. `signoff` has not judged that database yet, so revision B is not
-signed off at this commit; its figures in the table are run r19's.
+[runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)), and
+revision B is not signed off at this commit.
+
+Run r21 ([runs/r21_revb_hold.rst](runs/r21_revb_hold.rst)) added a hold
+stage after that route (`eco/revb_hold.tcl`: threshold-voltage swaps of the
+same footprint, which move no wire) and ran `signoff` on the result. Hold
+and setup passed at sign-off (+3.2 ps hold at FF, +1.7 ps setup at SS on
+`llr_valid`), as did every other item that ended, but LVS found one short: a
+new flop that the ECO had placed with its SE pin's M2 bar on a kept clock
+wire, which the router, holding the clock wires as fixed, could not see. The
+ECO's legalization now keeps every cell it places clear of the clock wires
+on M1 and M2 (`eco/clock_clearance.tcl`), `make check-revb` checks the same
+(it fails on run r21's database), and the hold stage also speeds endpoints
+below 10 ps of setup. Revision B has been built again with these changes
+(run r22, below); `signoff` has not judged it.
 
 Closed: the specification, the reference model with its checks, the RTL at
 `PORTS` = 1 and 2, the testbench with coverage in CI, the flow from
@@ -121,9 +129,16 @@ What closed revision A since run r10, the first full pass:
 
 Open:
 
-- Revision B's new route (run r20) and its hold stage have not been through
-  `signoff`, its clock report or `make test-check-revb`. The clock figures
-  of revision B's final layout are not measured yet.
+- Revision B is not signed off on the route that keeps the clock wires.
+  Run r21's database failed LVS with one short under a kept clock wire; the
+  fix (clearance in the ECO's legalization) and the setup swaps have not
+  been through `signoff`. The release run, one uninterrupted clean-clone
+  `make signoff` for both revisions, is still to be run; on this machine it
+  is expected to take about six hours.
+- The kept `clk` tree reads 21.7 ps more insertion delay at SS on revision
+  B's route than on revision A's (run r21); the cause has not been analysed.
+- On run r21 `signoff` read the LLR input path to `u_llr_writer.in_accept`
+  at +1.7 ps, 6 ps below OpenROAD's figure for the same database.
 - CI takes about 40 minutes, over the 20 that the requirements aim at,
   because global placement alone takes about 25 minutes.
 - Run r19's `make signoff` did not finish as one run. Revision B's sign-off
