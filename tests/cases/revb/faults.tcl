@@ -72,8 +72,10 @@ switch $::env(FAULT) {
     foreach inst [$block getInsts] {
       if {![string match SDFHx1* [[$inst getMaster] getName]] || [string match *offer_pointer* [$inst getName]]} continue
       if {[[$inst findITerm CLK] getNet] eq $clone_net} continue
-      $clone setLocation {*}[$inst getLocation]
+      # The orientation first: setting it moves the cell's origin.
       $clone setOrient [$inst getOrient]
+      $clone setLocation {*}[$inst getLocation]
+      puts "[$clone getName] moved onto [$inst getName] at [$inst getLocation] [$inst getOrient]"
       break
     }
   }
