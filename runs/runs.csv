@@ -25,4 +25,5 @@ r17b,275a87b,1,release: revision B from r17's final database; SIGNOFF FAIL (froz
 r18,275a87b,1,revision B rebuilt on 70177f5 with the cofactor split of ready_q (OpenROAD extracted; not signed off),15.1,,3.7,0,,,,r18_revb_cofactors.rst
 r19,275a87b,1,make signoff on a clean clone of 96824da; revision A SIGNOFF PASS with run r17's figures,16.2,0.0,3.5,0,0,17933.6,,r19_revb_signoff.rst
 r19b,275a87b,1,revision B with the cofactor split of ready_q on run r19's database; SIGNOFF PASS (signoff run started beside make signoff),10.9,0.0,3.7,0,0,17960.4,,r19_revb_signoff.rst
-r20,275a87b,1,revision B route keeping revision A's clock wires (held as special nets) on run r19's databases; 0 router violations; OpenROAD extracted, not signed off,7.8,,-3.3,0,0,,,r20_revb_clock_wires.rst
+r20,275a87b,1,revision B route keeping revision A's clock wires (held as special nets) on run r19's databases; 0 router violations; OpenROAD extracted; not signed off,7.8,,-3.3,0,0,,,r20_revb_clock_wires.rst
+r21,275a87b,1,revision B hold stage (threshold-voltage swaps) on run r20's route; signoff: slack and every other ended item pass but LVS (1 short: a new flop's SE M2 bar on a kept clock wire),1.7,0.0,3.2,0,0,,,r21_revb_hold.rst

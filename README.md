@@ -216,8 +216,9 @@ layout: floorplan and scan targets, SLVT share, clock latency and
 port-register skew (after the tree, and on the final layout with its
 extracted parasitics at both corners), the scan shift simulation through
 all 16 chains and the four-state simulation. Revision B is built from revision A's final database
-meanwhile (`make revb`: the ECO, the route that keeps revision A's clock
-wires, the hold stage and the final stage) and judged as soon as it is
+meanwhile (`make revb`: the ECO, which keeps the cells it places clear of
+the clock wires, the route that keeps revision A's clock wires, the hold and
+setup swaps, and the final stage) and judged as soon as it is
 built, beside revision A's checks, by `signoff run
 signoff/ldpc_slice_revb.toml` and its own checks (ECO rules with every
 clock net's wire shapes, SDC budgets, the clock report on its final layout,
