@@ -101,8 +101,15 @@ database (with other jobs on the machine)::
     PASS  slack        36 of 36 items passed
     PASS  ir           2 of 2 items passed, 7929 s
 
-and every other item that had ended when this record was written passed
-(``routing`` was still running). The worst paths in ``signoff``'s reports:
+    FAIL  routing      3 of 6 items passed, 8573 s
+            fail rules/Short/M2: 1 ...: clknet_1_1__leaf_u_decision_unit.g_out[1].gclk_out_part1 and net19849 at 286.398 94.995 um
+            fail rules/Lef58EolKeepOut/M2: 3 ... at 286.790 94.986 to 95.004 um (the same two nets)
+            fail shorts: 1 shorts: ... on V2 at 286.029 94.995 um
+    SIGNOFF FAIL ldpc_slice_revb (not signed off): 28 passed; failed: routing, lvs
+
+Every failure of ``routing`` and ``lvs`` lies at the one place described
+below; every other item passed. Its figures: setup 1.655 ps, hold 3.24 ps,
+``eco_cells_pct`` 0.330. The worst paths in ``signoff``'s reports:
 setup +1.7 ps at SS (``llr_valid`` to ``u_llr_writer.in_accept``), hold
 +3.2 ps at FF; in shift mode setup +698 ps and hold +3.2 ps. So the hold
 stage closed hold at sign-off, and the LLR path that OpenROAD reads at
