@@ -79,9 +79,11 @@ Run r21 ([runs/r21_revb_hold.rst](runs/r21_revb_hold.rst)) added a hold
 stage after that route (`eco/revb_hold.tcl`: threshold-voltage swaps of the
 same footprint, which move no wire) and ran `signoff` on the result. Hold
 and setup passed at sign-off (+3.2 ps hold at FF, +1.7 ps setup at SS on
-`llr_valid`), as did every other item that ended, but LVS found one short: a
-new flop that the ECO had placed with its SE pin's M2 bar on a kept clock
-wire, which the router, holding the clock wires as fixed, could not see. The
+`llr_valid`), as did every other item but two: LVS and the routing check
+both failed at one short (`SIGNOFF FAIL ldpc_slice_revb: 28 passed; failed:
+routing, lvs`), a new flop that the ECO had placed with its SE pin's M2 bar
+on a kept clock wire, which the router, holding the clock wires as fixed,
+could not see. The
 ECO's legalization now keeps every cell it places clear of the clock wires
 on M1 and M2 (`eco/clock_clearance.tcl`), `make check-revb` checks the same
 (it fails on run r21's database), and the hold stage also speeds endpoints
