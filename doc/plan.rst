@@ -826,6 +826,14 @@ made in it: extraction re-encodes every wire in memory (the same metal in
 other segments), and a first version that wrote the extracted session's
 database failed the clock-wire check on 7,669 nets.
 
+After each swap, and before its verdict, the stage times the whole block
+again (about 3 s). OpenSTA's incremental update after a swap can leave its
+worst-slack figure stale: on run r23's route, after three setup swaps, it
+read -1144.3 ps at ``u_check_state.g_port[0].v2c_q[246]``, which stopped the
+stage in that release run, while a path search and a full update both read
++11.1 ps. With the full update the same route takes the same five swaps and
+ends at +11.1 ps setup and +3.2 ps hold.
+
 For the worst payload path of the trial below (a clone to
 ``payload_data[0]``, on global-route parasitics at the slow corner) the
 budget is:

@@ -78,6 +78,16 @@ proc endpoint_hold {name} {
   return [get_property $object slack_min]
 }
 
+# Swap an instance's master and time the whole block again. OpenSTA's incremental update after a swap
+# left its worst-slack figure stale: on run r23's route, after three setup swaps, worst_slack read
+# -1144.3 ps at u_check_state.g_port[0].v2c_q[246] while path search and a full update both read
+# +11.1 ps. Every slack that decides a swap, and the stage's verdict, is read after a full update
+# (about 3 s on this block).
+proc swap {inst master} {
+  if {![$inst swapMaster $master]} { error "[$inst getName]: swap to [$master getName] failed" }
+  sta::find_timing_cmd 1
+}
+
 set swapped {}
 set unrepaired {}
 for {set round 1} {$round <= 10} {incr round} {
@@ -113,7 +123,7 @@ for {set round 1} {$round <= 10} {incr round} {
       set old [$inst getMaster]
       set new [slower [$old getName]]
       if {$new eq ""} continue
-      if {![$inst swapMaster $new]} { error "$name: swap to [$new getName] failed" }
+      swap $inst $new
       set after [endpoint_hold $endpoint]
       set setup [setup_through $name]
       if {$after > $slack && $setup >= $setup_margin} {
@@ -123,7 +133,7 @@ for {set round 1} {$round <= 10} {incr round} {
         set progress 1
         if {$slack >= $hold_margin} break
       } else {
-        $inst swapMaster $old
+        swap $inst $old
       }
     }
     if {$slack < $hold_margin} { dict set unrepaired $endpoint $slack }
@@ -189,7 +199,7 @@ for {set round 1} {$round <= 10} {incr round} {
       set old [$inst getMaster]
       set new [faster [$old getName]]
       if {$new eq ""} continue
-      if {![$inst swapMaster $new]} { error "$name: swap to [$new getName] failed" }
+      swap $inst $new
       set after [endpoint_setup $endpoint]
       set hold [hold_through $name]
       if {$after > $slack + 0.05 && $hold >= $hold_margin} {
@@ -200,7 +210,7 @@ for {set round 1} {$round <= 10} {incr round} {
         set progress 1
         if {$slack >= $setup_target} break
       } else {
-        $inst swapMaster $old
+        swap $inst $old
       }
     }
   }
@@ -208,6 +218,7 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts $out "setup swaps: [llength [lsort -unique $sped]] cells"
 
+sta::find_timing_cmd 1
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $out "after: [llength [lsort -unique $swapped]] cells swapped; worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps"
