@@ -773,6 +773,21 @@ wire is held. The branch is then appended to the leaf's wire. Each of the two
 nets keeps every shape of revision A and gains only the branch.
 ``make check-revb`` compares every clock net's shapes with revision A's.
 
+The trunk's nets (83 of ``clk``'s, under the ``clock_trunk`` rule) were
+routed in revision A with double spacing on M4 to M7. A held special net
+carries no rule, so the router keeps only the layer's spacing from it: on
+run r23's route, signal wires took the tracks next to the trunk, and the 83
+trunk nets read 748.2 fF in all against revision A's 616.4 (+21.4%) with
+the same resistance, which put 21.6 ps more insertion delay on ``clk`` at
+SS (407.2 against 385.6 ps). The route stage now holds each such net's
+M4 to M7 metal widened on each side by the rule's spacing less the layer's
+(24 nm on M4 and M5, 32 nm on M6 and M7); the real wire is written back
+unchanged after the route. On the same ECO database (run r25) the trunk
+nets read 594.9 fF, ``clk``'s mean insertion 381.1 ps with 86.0 ps of
+skew at SS, and the route needed no hold or setup swaps (setup +11.8 ps,
+hold +4.6 ps in OpenROAD's extraction, against +7.1 and -3.4 ps without
+the widening).
+
 Clearance of the kept clock wires
 ---------------------------------
 

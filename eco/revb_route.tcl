@@ -93,6 +93,19 @@ foreach net [$block getNets] {
 # router takes those as fixed obstructions, and neither routes nor checks such a net. Held as FIXED
 # wires instead, 13 of the 8,009 were read back as open, and the route stopped with DRT-0206. After the
 # route the special wires go, and each wire is written again from its saved entries.
+# A net under a non-default rule (the trunk's clock_trunk: double spacing on M4 to M7) is held with its
+# metal on those layers widened on each side by the rule's spacing less the layer's, so that the router,
+# keeping the layer's spacing from the held shapes, keeps the rule's spacing from the wire. Held at its
+# own width, run r23's route laid signal wires on the tracks next to the trunk, and the 83 trunk nets
+# took 21.4% more capacitance than in revision A with the same resistance.
+proc rule_margin {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} { return 0 }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} { return 0 }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+set widened 0
 set clock_wires {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
@@ -108,12 +121,22 @@ foreach net [$block getNets] {
   set entries [wire_entries $net]
   dict set clock_wires [$net getName] $entries
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $net] { odb::dbSBox_create $swire {*}[lrange $shape 1 end] STRIPE }
+  foreach shape [wire_shapes $net] {
+    lassign $shape kind layer x0 y0 x1 y1
+    set margin [expr {$kind eq "rect" ? [rule_margin $net $layer] : 0}]
+    if {$margin} {
+      odb::dbSBox_create $swire $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+        [expr {$y1 + $margin}] STRIPE
+      incr widened
+    } else {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 end] STRIPE
+    }
+  }
   odb::dbWire_destroy [$net getWire]
   $net clearGuides
   $net setSpecial
 }
-puts "clock nets held: [dict size $clock_wires]"
+puts "clock nets held: [dict size $clock_wires]; trunk shapes widened by their rule's spacing: $widened"
 
 # The held nets' cell pins are taken off them for the route, and every cell's access points are
 # dropped, so that the router computes all of them again. With the pins on the special nets, the route
