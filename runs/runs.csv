@@ -27,3 +27,6 @@ r19,275a87b,1,make signoff on a clean clone of 96824da; revision A SIGNOFF PASS 
 r19b,275a87b,1,revision B with the cofactor split of ready_q on run r19's database; SIGNOFF PASS (signoff run started beside make signoff),10.9,0.0,3.7,0,0,17960.4,,r19_revb_signoff.rst
 r20,275a87b,1,revision B route keeping revision A's clock wires (held as special nets) on run r19's databases; 0 router violations; OpenROAD extracted; not signed off,7.8,,-3.3,0,0,,,r20_revb_clock_wires.rst
 r21,275a87b,1,revision B hold stage (threshold-voltage swaps) on run r20's route; signoff: slack and every other ended item pass but LVS (1 short: a new flop's SE M2 bar on a kept clock wire),1.7,0.0,3.2,0,0,,,r21_revb_hold.rst
+r23,275a87b,1,make signoff on a clean clone of ad96fff (release try); revision A SIGNOFF PASS with run r17's figures and the lock compared; revision B stopped in its hold stage (stale incremental worst slack; exit status 2),16.2,0.0,3.5,0,0,17934,,r23_release_try.rst
+r24,275a87b,1,revision B on run r23's route with the hold stage that retimes after each swap (1977314); SIGNOFF PASS; own checks and test-check-revb pass,8.3,0.0,3.2,0,0,17960,,r23_release_try.rst
+r25,275a87b,1,revision B routed again with the trunk held at its rule's double spacing on run r23's ECO database; no swaps needed; SIGNOFF PASS,10.3,0.0,4.6,0,0,17960,,r23_release_try.rst

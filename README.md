@@ -17,26 +17,23 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A's figures come from run r17, the release run: `make signoff
-THREADS=7 RECORD=--record` on a clean clone of commit 62344e7 (tag `v1.0`),
-which built both revisions from the RTL to GDS, judged them and wrote their
-hand-off views ([runs/r17_release.rst](runs/r17_release.rst)). Revision A
-is signed off: `signoff run signoff/ldpc_slice.toml` ended with `SIGNOFF
-PASS ldpc_slice: 28 passed`, and every own check passed. Run r19 built both
-revisions again from a clean clone of commit 96824da and gave revision A the
-same figures and the same verdict.
+Revision A's figures come from run r17, the release run of `v1.0`
+([runs/r17_release.rst](runs/r17_release.rst)), and were given again,
+unchanged, by run r23: `make signoff THREADS=7 RECORD=--record` on a clean
+clone of commit ad96fff beside the working checkout, with the lock compared
+([runs/r23_release_try.rst](runs/r23_release_try.rst)). Revision A is
+signed off: `signoff run signoff/ldpc_slice.toml` ended with `SIGNOFF PASS
+ldpc_slice: 28 passed`, and every own check passed.
 
-Revision B's figures come from run r19
-([runs/r19_revb_signoff.rst](runs/r19_revb_signoff.rst)), on the database
-that its `make signoff` built, with the ECO that splits `ready_q`'s next
-state into cofactors. Revision B is signed off too: its `signoff run
-signoff/ldpc_slice_revb.toml` ended with `SIGNOFF PASS ldpc_slice_revb: 28
-passed`, and its own checks passed. That database rerouted the clock nets;
-the flow at this commit keeps revision A's clock wires, and its revision B
-is not signed off (see State), so revision B's column gives run r19's
-sign-off figures except where a row names run r21. Both verdicts rest on the
-SRAMs' typical view (see below). The two revisions have not yet passed in
-one uninterrupted `make signoff`.
+Revision B's figures come from run r25 (same record), the flow of this
+commit on run r23's revision A and ECO databases: its route keeps every
+clock wire of revision A and holds the trunk at its rule's double spacing.
+Its `signoff run signoff/ldpc_slice_revb.toml` ended with `SIGNOFF PASS
+ldpc_slice_revb: 30 passed`, and its own checks passed. Run r25 was built on
+a working clone, with the route stage run by hand with the make rule's
+settings; run r23, the release try, stopped in revision B's hold stage
+(see State), so the two revisions have not yet passed in one uninterrupted
+`make signoff`. Both verdicts rest on the SRAMs' typical view (see below).
 
 Timing is at SS with 5% OCV and 27 ps setup uncertainty. The SRAMs have a
 typical view only, under a 10% derate, so every timing and power figure that
@@ -44,9 +41,9 @@ includes them is an estimate.
 
 | target (requirements) | revision A | revision B | source |
 |---|---|---|---|
-| decoder clock 889 ps at SS with OCV | passes: worst setup +16.2 ps (`llr_valid` to `u_llr_writer.ready_q`) | passes: worst setup +10.9 ps (`llr_valid` to `u_llr_writer.in_accept` at the 445 ps budget) | `signoff` slack |
-| hold, 8 ps uncertainty | +3.5 ps at FF | +3.7 ps at FF | `signoff` slack |
-| LLR input and payload output budgets | 355 ps: passes, worst payload output +75.7 ps | 445 ps and 470 ps: pass, worst LLR input path +10.9 ps (`llr_valid`); the SDC states exactly these budgets | `signoff` slack, `make check-revb-sdc` |
+| decoder clock 889 ps at SS with OCV | passes: worst setup +16.2 ps (`llr_valid` to `u_llr_writer.ready_q`) | passes: worst setup +10.3 ps (`llr_valid` to `u_llr_writer.in_accept` at the 445 ps budget) | `signoff` slack |
+| hold, 8 ps uncertainty | +3.5 ps at FF | +4.6 ps at FF | `signoff` slack |
+| LLR input and payload output budgets | 355 ps: passes, worst payload output +75.7 ps | 445 ps and 470 ps: pass, worst LLR input path +10.3 ps (`llr_valid`), worst payload output +20.5 ps; the SDC states exactly these budgets | `signoff` slack, `make check-revb-sdc` |
 | one position per 144 cycles with 2 ports, in proportion | 279 cycles with `PORTS` = 1 (279 x 1 <= 288) | same RTL | `signoff` bench and goals |
 | payload within six shifts plus 16 cycles | worst 1,428 cycles, inside the fifth shift | same RTL | bench, every run |
 | about 50,000 cells | 94,752 cells after flat synthesis, 87,219 without buffers and ties (`PORTS` = 1); corrected planned size about 95,000 | same netlist | `signoff` size |
@@ -54,41 +51,47 @@ includes them is an estimate.
 | keep-out 0.2 W x 0.25 H at the north-east | blockage on M1 to M7, no straps, nothing inside | same | `make check-final` |
 | pin edges | LLR west, payload east, AHB, clocks and scan north | payload on the east half of the south edge, x = 231.1 to 285.6 um | `make check-final`, `make check-revb` |
 | SLVT at most 35% of cells | 3.6% of cells (3,930 of 107,876; 2.3% of cell area) | 3.7% of cells (3,989 of 108,104) | `make check-vt` |
-| port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report on the final layout: within 26.2 ps (payload, SS; limit 30 ps) | own report on run r21's final layout (not signed off): within 27.3 ps (payload, SS; limit 30 ps) | `signoff` clocks, `make clock-report-final`, `make revb-clock-report` |
-| clock insertion delay and skew at the registers, final layout | `clk`: 385.6 ps mean, 89.0 ps skew at SS (228.5 and 49.2 at FF); `hclk`: 195.6 and 17.8 at SS (111.1 and 15.5 at FF) | run r21's final layout (not signed off): `clk` 407.3 ps mean, 92.4 ps skew at SS (242.4 and 53.3 at FF); `hclk` 195.3 and 19.3 at SS (111.0 and 16.0 at FF) | `make clock-report-final`, `make revb-clock-report` |
-| clock-pin slew 60 ps at TT | 51.5 ps | same tree | `signoff` clocks |
+| port registers within 5% of the clock's mean | 26.2 ps at most at SS (limit 44.45 ps); own report on the final layout: within 26.2 ps (payload, SS; limit 30 ps) | 27.2 ps at most at SS (limit 44.45 ps); own report on the final layout: within 25.6 ps (payload, SS; limit 30 ps) | `signoff` clocks, `make clock-report-final`, `make revb-clock-report` |
+| clock insertion delay and skew at the registers, final layout | `clk`: 385.6 ps mean, 89.0 ps skew at SS (228.5 and 49.2 at FF); `hclk`: 195.6 and 17.8 at SS (111.1 and 15.5 at FF) | `clk`: 381.1 ps mean, 86.0 ps skew at SS (225.8 and 47.2 at FF); `hclk`: 194.1 and 18.9 at SS (110.3 and 15.8 at FF) | `make clock-report-final`, `make revb-clock-report` |
+| clock-pin slew 60 ps at TT | 51.5 ps | 53.8 ps (same tree and wires) | `signoff` clocks |
 | slew, capacitance, fanout | no pin over at any corner (worst slew 288 ps of 320 ps) | no pin over at any corner | `signoff` electrical |
 | scan: 16 chains, no chain mixing clocks | 15 chains on `clk` (1,441 to 1,456 flops), 835 flops on `hclk`; all 22,571 flops shift | all 22,579 flops shift; chain 11 takes the 8 clones (1,458 flops) | `make scan-sim`, `make revb-scan-sim` |
 | no control output unknown after reset | pass | pass | `make four-state-sim`, `make revb-four-state-sim` |
 | gate-level simulation, equivalence, crossings | gatesim 22 of 22, equiv 6 of 6, crossings 12 of 12 | gatesim 22 of 22, equiv 6 of 6 against the synthesized netlist, crossings 12 of 12 | `signoff` |
 | coverage at least 90% of lines and branches | 100% of lines (654), 99.6% of branches (275 of 276) | same RTL | `signoff` coverage |
 | mutants | 29 of 30 and 19 of 20 control mutants caught; the survivors are shown unobservable or open in [tb/README.rst](tb/README.rst) | same RTL | `signoff` mutants |
-| static IR drop under 3% per rail | VDD 2.24% (15.7 mV), VSS 1.91% (13.4 mV); power 239.9 mW at TT on the workload | VDD 2.24%, VSS 1.91%; power 239.9 mW (r19) | `signoff` ir and power |
-| routing, DRC, LVS | 0 router violations; no DRC rule beyond the stock blocks' classes; LVS clean (ASAP7 has no device deck: metal traced to the cells' pins) | 0 router violations (whole block routed again), DRC and LVS pass | `signoff` routing, drc, lvs |
-| revision B ECO rules: macros and tree frozen, at most 3% of cells added or moved, new flops on existing leaves and chains | | 244 cells added and 69 moved of 112,491 (0.28%; 0.33% of the synthesized cells by `signoff`), 16 removed; macros and clock tree unchanged; 8 new flops on existing leaves and chain 11; `signoff` frozen passes | `make check-revb`, `signoff` frozen |
+| static IR drop under 3% per rail | VDD 2.24% (15.7 mV), VSS 1.91% (13.4 mV); power 239.9 mW at TT on the workload | VDD 2.24%, VSS 1.91%; power 239.9 mW | `signoff` ir and power |
+| routing, DRC, LVS | 0 router violations; no DRC rule beyond the stock blocks' classes; LVS clean (ASAP7 has no device deck: metal traced to the cells' pins) | 0 router violations (every signal net routed again, every clock wire kept), DRC and LVS pass | `signoff` routing, drc, lvs |
+| revision B ECO rules: macros and tree frozen, at most 3% of cells added or moved, new flops on existing leaves and chains | | 244 cells added and 69 moved of 112,491 (0.28%; 0.33% of the synthesized cells by `signoff`), 16 removed; macros and clock tree unchanged, 8,007 clock nets with revision A's wire shapes exactly and the 2 leaves with new flops keeping all 217 of theirs and adding 62; 8 new flops on existing leaves and chain 11; `signoff` frozen passes | `make check-revb`, `signoff` frozen |
 
 ## State
 
-Revision A is signed off (runs r17 and r19). Revision B was signed off in
-run r19 on a route that rerouted its clock nets; its route stage now keeps
-revision A's clock wires (run r20,
-[runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)), and
-revision B is not signed off at this commit.
+Revision A is signed off (runs r17, r19 and r23). Revision B is signed off
+on the flow of this commit (run r25): its route keeps every clock wire of
+revision A and routes only around them
+([runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)), its ECO
+keeps the cells it places clear of those wires on M1 and M2
+(`eco/clock_clearance.tcl`, after run r21's LVS short,
+[runs/r21_revb_hold.rst](runs/r21_revb_hold.rst)), and a hold stage after
+the route (`eco/revb_hold.tcl`) mends hold and setup by threshold-voltage
+swaps of the same footprint, which move no wire.
 
-Run r21 ([runs/r21_revb_hold.rst](runs/r21_revb_hold.rst)) added a hold
-stage after that route (`eco/revb_hold.tcl`: threshold-voltage swaps of the
-same footprint, which move no wire) and ran `signoff` on the result. Hold
-and setup passed at sign-off (+3.2 ps hold at FF, +1.7 ps setup at SS on
-`llr_valid`), as did every other item but two: LVS and the routing check
-both failed at one short (`SIGNOFF FAIL ldpc_slice_revb: 28 passed; failed:
-routing, lvs`), a new flop that the ECO had placed with its SE pin's M2 bar
-on a kept clock wire, which the router, holding the clock wires as fixed,
-could not see. The
-ECO's legalization now keeps every cell it places clear of the clock wires
-on M1 and M2 (`eco/clock_clearance.tcl`), `make check-revb` checks the same
-(it fails on run r21's database), and the hold stage also speeds endpoints
-below 10 ps of setup. Revision B has been built again with these changes
-(run r22, below); `signoff` has not judged it.
+Run r23, the release try ([runs/r23_release_try.rst](runs/r23_release_try.rst)),
+passed revision A and stopped in revision B's hold stage: after three setup
+swaps OpenSTA's incremental worst slack read -1144.3 ps where a path search
+and a full timing update read +11.1 ps. The stage now times the whole block
+again after each swap; on run r23's route it then passed, and that database
+was signed off (run r24: `SIGNOFF PASS ldpc_slice_revb: 30 passed`, setup
++8.3 ps, hold +3.2 ps, every own check and `make test-check-revb` passed).
+
+Run r24's kept trunk was 21.6 ps slower at SS than revision A's: the 83
+trunk nets, routed in revision A with double spacing under their rule, read
+21.4% more capacitance with the same resistance, since a held net carries no
+rule and the router laid signal wires next to it. The route stage now holds
+their M4 to M7 metal widened by the rule's extra spacing. Run r25 routed the
+same ECO database with it: the trunk came back to revision A's capacitance,
+`clk` reads 381.1 ps mean at SS against revision A's 385.6, no swap was
+needed, and `signoff` passed (setup +10.3 ps, hold +4.6 ps).
 
 Closed: the specification, the reference model with its checks, the RTL at
 `PORTS` = 1 and 2, the testbench with coverage in CI, the flow from
@@ -131,27 +134,20 @@ What closed revision A since run r10, the first full pass:
 
 Open:
 
-- Revision B is not signed off on the route that keeps the clock wires.
-  Run r21's database failed LVS with one short under a kept clock wire; the
-  fix (clearance in the ECO's legalization) and the setup swaps have not
-  been through `signoff`. The release run, one uninterrupted clean-clone
-  `make signoff` for both revisions, is still to be run; on this machine it
-  is expected to take about six hours.
-- The kept `clk` tree reads 21.7 ps more insertion delay at SS on revision
-  B's route than on revision A's (run r21); the cause has not been analysed.
-- On run r21 `signoff` read the LLR input path to `u_llr_writer.in_accept`
-  at +1.7 ps, 6 ps below OpenROAD's figure for the same database.
-- CI takes about 40 minutes, over the 20 that the requirements aim at,
-  because global placement alone takes about 25 minutes.
-- Run r19's `make signoff` did not finish as one run. Revision B's sign-off
-  was started by hand on its database while revision A was judged, and the
-  copy that `make signoff` starts was stopped, so that run ended with exit
-  status 2 and revision B's own checks were run alone after it. The release
-  tag stays on run r17's commit until one clean-checkout `make signoff`
-  passes both revisions.
-- The clean clone of run r19 lay outside the working checkout, so its
-  sign-off compared no lock (`N/A lock`); `signoff lock` in the working
-  checkout passed at the same commit.
+- The release run of 1.1: one uninterrupted clean-clone `make signoff`
+  that passes both revisions with the lock compared. Run r23 passed revision
+  A and stopped in revision B's hold stage; the fix and the trunk spacing
+  were then signed off on run r23's databases (runs r24 and r25), but not in
+  one such run. Run r23 took 2 h 56 min up to its stop; with revision B's
+  sign-off (about 60 to 70 minutes) and own checks after its build, a full
+  run should take about 3 h 45 min on this machine. The release tag stays
+  on run r17's commit until then.
+- `signoff` reads the LLR input path to `u_llr_writer.in_accept` 1.5 to
+  3 ps below OpenROAD's extraction of the same database (run r25: +10.3
+  against +11.8 ps; run r24: +8.3 against +11.1 ps).
+- Every clock net of revision B reads about 3.5% less capacitance than in
+  revision A (runs r24 and r25, leaves and trunk alike); the cause has not
+  been analysed.
 - Mutant 91 (the sequencer's fetch point) moves `COMMIT_PENDING` by one
   `hclk` cycle, a moment that the interface leaves open; mutant 15 (an LLR
   macro's clock inverted) is shown unobservable in
@@ -159,6 +155,8 @@ Open:
 - The M2 end-of-line markers and the scan-enable nets on M2 and M3 are the
   largest causes left in the first routing iteration (31,062 markers, all
   cleared by the later iterations).
+- CI takes about 20 minutes on the faster machine and about 40 on the
+  slower one, where global placement alone takes about 25 minutes.
 - The block is about 95,000 cells, against the requirements' 50,000.
 
 ## Layout of the repository
@@ -197,19 +195,19 @@ lock,design,bench,coverage,mutants`, synthesizes and places the block, runs
 `signoff run --early` on the placed database, and holds the placement to the
 floorplan and scan targets. `.ci/run` passed in 28 minutes on commit
 34a8198, at the default 8 threads and with no HOME set, in 49 minutes on
-commit ad1dd52 on a slower machine, and in 41 minutes (2,468 s) on commit
-8bceff6.
+commit ad1dd52 on a slower machine, in 41 minutes (2,468 s) on commit
+8bceff6 on that slower machine, and in 20 minutes (1,220 s) on commit ad96fff
+on the faster one, at the lowest priority beside run r23's routing.
 
-The testbench now runs beside synthesis and placement, and the three checks
-of the placed database run side by side, each step with its own log and
-time. On commit c06dc60, on the slower machine with a detailed route of 7
-threads beside it, the steps took: synthesis 216 s, scan swap to power grid
-312 s, global placement 1,517 s, the testbench, coverage and mutants 322 s
-beside them, and the placed-database checks 258 s (from commit ba5aa79,
-after a race between them on the key files was fixed; that run rebuilt
-nothing and passed in 376 s). Global placement alone is longer than the 20
-minutes that the requirements aim at, so CI takes about 40 minutes on this
-machine (41 minutes on commit 8bceff6, above).
+The testbench runs beside synthesis and placement, and the three checks of
+the placed database run side by side, each step with its own log and time.
+On commit ad96fff the steps took: synthesis 112 s, scan swap to power grid
+159 s, global placement 838 s at 8 threads (1,112 s for the placement step
+in all), the testbench, coverage and mutants 215 s beside them, and the
+placed-database checks 101 s. On commit c06dc60, on the slower machine with
+a detailed route of 7 threads beside it, global placement alone took
+1,517 s, longer than the 20 minutes that the requirements aim at, so CI
+takes about 40 minutes there.
 
 `make signoff` builds revision A from the RTL to GDS, with the timing ECO
 on the routed database, and runs `signoff run signoff/ldpc_slice.toml` in
