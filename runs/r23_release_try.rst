@@ -185,7 +185,8 @@ moved (0.28%), 323 cells added, moved or resized clear of every clock wire,
 the SDC budgets, the clock report on the final layout (payload registers
 within 25.6 ps of the mean at SS), the scan shift through all 16 chains, the
 four-state simulation and the SLVT share (3.7% of cells, 3,989 of 108,104).
-The layout is in ``r25_revb_final.png``.
+The layout is in ``r25_revb_final.png``. ``make test-check-revb`` passed on this
+database too (681 s), each planted fault failing on its own item.
 
 This database was built with the route change by hand on a working clone;
 the release run, one clean-clone ``make signoff`` of both revisions, has
