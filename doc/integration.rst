@@ -109,9 +109,9 @@ clock      func         shift        insertion, slow (ps)    insertion, fast (ps
 
 Each clock enters on the pin of its own name. The insertion delays are the
 rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-revision A models of the release database (run r17), from the pin to the
-register clock pins. A new database gives new figures, and its models are
-the reference.
+revision A models of the release databases (runs r17 and r26, which have
+the same layout), from the pin to the register clock pins. A new database
+gives new figures, and its models are the reference.
 
 The two clocks are asynchronous, and the chip need not relate them. The
 crossings are all inside the block and go through a synchronizer or a
@@ -184,7 +184,7 @@ is measured from its own M7 feed points, which are listed in
 ``signoff/ldpc_slice.feed.toml``, with each point taken as an ideal source.
 That measured drop is the block's share, and the chip gets the rest of the
 3% for its own drop from the bumps to those feed points. Both revisions have
-the same grid and the same drop (run r19, TT at 0.70 V, with the workload's
+the same grid and the same drop (runs r19 and r26, TT at 0.70 V, with the workload's
 activity and 3 mW and 5 mW for each macro, so these are estimates):
 
 ======  ====================  =====================================

@@ -788,6 +788,13 @@ skew at SS, and the route needed no hold or setup swaps (setup +11.8 ps,
 hold +4.6 ps in OpenROAD's extraction, against +7.1 and -3.4 ps without
 the widening).
 
+Every clock net, the trunk included, reads about 3.5% less capacitance in
+revision B than in revision A, with the same shapes. The reroute leaves the
+track next to a kept clock wire empty more often (on M4, a third less
+signal wire runs beside the clock), so the coupling to signal nets is 13.5%
+lower, and revision B's ``clk`` reads 4.5 ps less mean insertion at SS
+(381.1 against 385.6 ps). Revision B's sign-off is on that layout.
+
 Clearance of the kept clock wires
 ---------------------------------
 

@@ -30,3 +30,5 @@ r21,275a87b,1,revision B hold stage (threshold-voltage swaps) on run r20's route
 r23,275a87b,1,make signoff on a clean clone of ad96fff (release try); revision A SIGNOFF PASS with run r17's figures and the lock compared; revision B stopped in its hold stage (stale incremental worst slack; exit status 2),16.2,0.0,3.5,0,0,17934,,r23_release_try.rst
 r24,275a87b,1,revision B on run r23's route with the hold stage that retimes after each swap (1977314); SIGNOFF PASS; own checks and test-check-revb pass,8.3,0.0,3.2,0,0,17960,,r23_release_try.rst
 r25,275a87b,1,revision B routed again with the trunk held at its rule's double spacing on run r23's ECO database; no swaps needed; SIGNOFF PASS,10.3,0.0,4.6,0,0,17960,,r23_release_try.rst
+r26,275a87b,1,make signoff on a clean clone of 69b4d0a (release run of 1.1); revision A SIGNOFF PASS with the lock compared,16.2,0.0,3.5,0,0,17934,,r26_release.rst
+r26b,275a87b,1,revision B in the same make signoff (route keeping revision A's clock wires with the trunk at its rule's spacing); SIGNOFF PASS with the lock compared; exit status 0 in 3 h 16 min,10.3,0.0,4.6,0,0,17960,,r26_release.rst

@@ -23,12 +23,12 @@ ldpc_slice_revb,die_area_um2,52800.2
 ldpc_slice_revb,eco_cells_pct,0.330336
 ldpc_slice_revb,excepted_endpoints,3262
 ldpc_slice_revb,exceptions,10
-ldpc_slice_revb,hold_slack_ns,0.003674
+ldpc_slice_revb,hold_slack_ns,0.004558
 ldpc_slice_revb,max_delays_ns,0.889
 ldpc_slice_revb,period_ns,0.889
 ldpc_slice_revb,port_cycles_per_position,279
-ldpc_slice_revb,power_mw,239.942
-ldpc_slice_revb,setup_slack_ns,0.010899
+ldpc_slice_revb,power_mw,239.879
+ldpc_slice_revb,setup_slack_ns,0.010321
 ldpc_slice_revb,synth_cells,94752
 ldpc_slice_revb,timed_endpoints,99067
-ldpc_slice_revb,wire_length_um,1.28332e+06
+ldpc_slice_revb,wire_length_um,1.28589e+06

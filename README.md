@@ -8,7 +8,7 @@ in ASAP7 at 889 ps (1.125 GHz), with 4 single-port and 18 1R1W SRAM macros.
 Revision B is an engineering change on revision A's routed database that
 moves the payload bus to the south edge and raises two port budgets.
 
-![final layout of run r17: cells, macros and M7 straps](runs/r17_final.png)
+![final layout of revision A, runs r17 and r26: cells, macros and M7 straps](runs/r17_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -17,23 +17,16 @@ needs is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A's figures come from run r17, the release run of `v1.0`
-([runs/r17_release.rst](runs/r17_release.rst)), and were given again,
-unchanged, by run r23: `make signoff THREADS=7 RECORD=--record` on a clean
-clone of commit ad96fff beside the working checkout, with the lock compared
-([runs/r23_release_try.rst](runs/r23_release_try.rst)). Revision A is
-signed off: `signoff run signoff/ldpc_slice.toml` ended with `SIGNOFF PASS
-ldpc_slice: 28 passed`, and every own check passed.
-
-Revision B's figures come from run r25 (same record), the flow of this
-commit on run r23's revision A and ECO databases: its route keeps every
-clock wire of revision A and holds the trunk at its rule's double spacing.
-Its `signoff run signoff/ldpc_slice_revb.toml` ended with `SIGNOFF PASS
-ldpc_slice_revb: 30 passed`, and its own checks passed. Run r25 was built on
-a working clone, with the route stage run by hand with the make rule's
-settings; run r23, the release try, stopped in revision B's hold stage
-(see State), so the two revisions have not yet passed in one uninterrupted
-`make signoff`. Both verdicts rest on the SRAMs' typical view (see below).
+Both revisions' figures come from run r26, the release run of `v1.1`
+([runs/r26_release.rst](runs/r26_release.rst)): `make signoff THREADS=7
+RECORD=--record` on a clean clone of commit 69b4d0a beside the working
+checkout, on an empty build folder, which ended with exit status 0 after
+3 h 16 min. It gave `SIGNOFF PASS ldpc_slice: 28 passed` and `SIGNOFF PASS
+ldpc_slice_revb: 29 passed`, both with the lock compared, every own check of
+both revisions passed, and both sets of hand-off views were written. Its
+layouts are those of runs r17 (revision A) and r25 (revision B) exactly, so
+its figures equal theirs. Both verdicts rest on the SRAMs' typical view (see
+below).
 
 Timing is at SS with 5% OCV and 27 ps setup uncertainty. The SRAMs have a
 typical view only, under a 10% derate, so every timing and power figure that
@@ -66,32 +59,36 @@ includes them is an estimate.
 
 ## State
 
-Revision A is signed off (runs r17, r19 and r23). Revision B is signed off
-on the flow of this commit (run r25): its route keeps every clock wire of
-revision A and routes only around them
-([runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)), its ECO
-keeps the cells it places clear of those wires on M1 and M2
-(`eco/clock_clearance.tcl`, after run r21's LVS short,
+Both revisions are signed off in one uninterrupted `make signoff` (run
+r26, tag `v1.1`). Revision B's route keeps every clock wire of revision A
+and routes only around them
+([runs/r20_revb_clock_wires.rst](runs/r20_revb_clock_wires.rst)), and
+`make check-revb` compares each clock net's wire shapes with revision A's
+(8,007 nets exactly, the 2 leaves with new flops keeping all 217 of their
+shapes and adding 62). The ECO keeps the cells it places clear of those
+wires on M1 and M2 (`eco/clock_clearance.tcl`, after run r21's LVS short,
 [runs/r21_revb_hold.rst](runs/r21_revb_hold.rst)), and a hold stage after
 the route (`eco/revb_hold.tcl`) mends hold and setup by threshold-voltage
-swaps of the same footprint, which move no wire.
+swaps of the same footprint, which move no wire. On the release layout it
+needs none.
 
-Run r23, the release try ([runs/r23_release_try.rst](runs/r23_release_try.rst)),
-passed revision A and stopped in revision B's hold stage: after three setup
-swaps OpenSTA's incremental worst slack read -1144.3 ps where a path search
-and a full timing update read +11.1 ps. The stage now times the whole block
-again after each swap; on run r23's route it then passed, and that database
-was signed off (run r24: `SIGNOFF PASS ldpc_slice_revb: 30 passed`, setup
-+8.3 ps, hold +3.2 ps, every own check and `make test-check-revb` passed).
+Run r23, the first release try of 1.1
+([runs/r23_release_try.rst](runs/r23_release_try.rst)), passed revision A
+and stopped in revision B's hold stage, where OpenSTA's incremental worst
+slack had gone stale after a swap (-1144.3 ps where a full timing update
+read +11.1 ps). The stage now times the whole block again after each swap.
+The same runs showed the kept trunk 21.6 ps slower at SS than in revision
+A: a held net carries no rule, so the router laid signal wires next to the
+trunk that revision A had routed with double spacing. The route stage now
+holds the trunk's M4 to M7 metal widened by the rule's extra spacing, and
+the trunk is back to revision A's capacitance.
 
-Run r24's kept trunk was 21.6 ps slower at SS than revision A's: the 83
-trunk nets, routed in revision A with double spacing under their rule, read
-21.4% more capacitance with the same resistance, since a held net carries no
-rule and the router laid signal wires next to it. The route stage now holds
-their M4 to M7 metal widened by the rule's extra spacing. Run r25 routed the
-same ECO database with it: the trunk came back to revision A's capacitance,
-`clk` reads 381.1 ps mean at SS against revision A's 385.6, no swap was
-needed, and `signoff` passed (setup +10.3 ps, hold +4.6 ps).
+Every clock net of revision B reads about 3.5% less capacitance than in
+revision A with the same wire shapes. The reroute leaves the track next to
+a kept clock wire empty more often (a third less signal wire beside the
+clock on M4, less on M5 and M2), so the clock nets' coupling to signal nets
+falls by 13.5% (run r26, [runs/r26_release.rst](runs/r26_release.rst)).
+Revision B's `clk` reads 381.1 ps mean at SS against revision A's 385.6.
 
 Closed: the specification, the reference model with its checks, the RTL at
 `PORTS` = 1 and 2, the testbench with coverage in CI, the flow from
@@ -134,20 +131,12 @@ What closed revision A since run r10, the first full pass:
 
 Open:
 
-- The release run of 1.1: one uninterrupted clean-clone `make signoff`
-  that passes both revisions with the lock compared. Run r23 passed revision
-  A and stopped in revision B's hold stage; the fix and the trunk spacing
-  were then signed off on run r23's databases (runs r24 and r25), but not in
-  one such run. Run r23 took 2 h 56 min up to its stop; with revision B's
-  sign-off (about 60 to 70 minutes) and own checks after its build, a full
-  run should take about 3 h 45 min on this machine. The release tag stays
-  on run r17's commit until then.
 - `signoff` reads the LLR input path to `u_llr_writer.in_accept` 1.5 to
-  3 ps below OpenROAD's extraction of the same database (run r25: +10.3
+  3 ps below OpenROAD's extraction of the same database (run r26: +10.3
   against +11.8 ps; run r24: +8.3 against +11.1 ps).
-- Every clock net of revision B reads about 3.5% less capacitance than in
-  revision A (runs r24 and r25, leaves and trunk alike); the cause has not
-  been analysed.
+- Which part of the router's cost keeps signal wires off the tracks next to
+  the held clock wires in revision B has not been traced; its effect is
+  measured and included in revision B's sign-off.
 - Mutant 91 (the sequencer's fetch point) moves `COMMIT_PENDING` by one
   `hclk` cycle, a moment that the interface leaves open; mutant 15 (an LLR
   macro's clock inverted) is shown unobservable in
@@ -224,14 +213,14 @@ signoff/ldpc_slice_revb.toml` and its own checks (ECO rules with every
 clock net's wire shapes, SDC budgets, the clock report on its final layout,
 scan shift, four-state, SLVT share); its output goes to
 `build/revb_signoff.log` and is printed when it ends. The hand-off views of
-both revisions are written too. It runs outside CI, and took 4 h 13 min in
-run r17 at `THREADS=7` (14 for routing): about 1 h 40 min to revision A's
-GDS, 72 minutes for its sign-off beside revision B's build, and
-64 minutes for revision B's sign-off, which then came after revision A's. On
-the slower machine of run r19, revision A took 2 h 42 min to GDS and 1 h 55
-min for its sign-off; judging revision B beside revision A's checks is meant
-to take the one-after-the-other wait out of such a run, which has not been
-timed yet. `RECORD=--record` writes the
+both revisions are written too. It runs outside CI. In run r26 at
+`THREADS=7` (14 for routing) it took 3 h 16 min on the faster machine:
+1 h 23 min to revision A's GDS, then revision A's sign-off (64 minutes) and
+own checks beside revision B's build (43 minutes) and revision B's sign-off
+(61 minutes) and checks, with a peak of 21.4 GB in revision B's route. Run
+r17, which judged revision B after revision A, took 4 h 13 min. On the
+slower machine of run r19, revision A took 2 h 42 min to GDS and 1 h 55 min
+for its sign-off. `RECORD=--record` writes the
 figures to `runs/signoff.csv`, and what is not met yet stands in
 `signoff/pending`.
 
