@@ -197,6 +197,9 @@ the database and fails every planted fault on its own item::
     flop_stitched: passes new flops as expected
     cells_moved: fails on cells added or moved as expected
     pin_east: fails on pins as expected
+    pin_west_half: fails on pins as expected
+    pin_off_track: fails on pins as expected
+    llr_pin_moved: fails on pins as expected
 
 Not run
 -------
