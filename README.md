@@ -24,8 +24,9 @@ checkout, on an empty build folder, which ended with exit status 0 after
 3 h 16 min. It gave `SIGNOFF PASS ldpc_slice: 28 passed` and `SIGNOFF PASS
 ldpc_slice_revb: 29 passed`, both with the lock compared, every own check of
 both revisions passed, and both sets of hand-off views were written. Its
-layouts are those of runs r17 (revision A) and r25 (revision B) exactly, so
-its figures equal theirs. Both verdicts rest on the SRAMs' typical view (see
+layouts are those of runs r23 (revision A) and r25 (revision B) exactly
+(same netlists and parasitics), and its figures equal those of runs r17 and
+r25. Both verdicts rest on the SRAMs' typical view (see
 below).
 
 Timing is at SS with 5% OCV and 27 ps setup uncertainty. The SRAMs have a
@@ -144,8 +145,10 @@ Open:
 - The M2 end-of-line markers and the scan-enable nets on M2 and M3 are the
   largest causes left in the first routing iteration (31,062 markers, all
   cleared by the later iterations).
-- CI takes about 20 minutes on the faster machine and about 40 on the
-  slower one, where global placement alone takes about 25 minutes.
+- CI takes 20 to 24 minutes on the faster machine and about 40 on the
+  slower one. Global placement of the full block is most of it (809 to
+  1,037 s on the faster machine), and 14 threads in place of 8 saved only
+  80 s.
 - The block is about 95,000 cells, against the requirements' 50,000.
 
 ## Layout of the repository
@@ -186,7 +189,10 @@ floorplan and scan targets. `.ci/run` passed in 28 minutes on commit
 34a8198, at the default 8 threads and with no HOME set, in 49 minutes on
 commit ad1dd52 on a slower machine, in 41 minutes (2,468 s) on commit
 8bceff6 on that slower machine, and in 20 minutes (1,220 s) on commit ad96fff
-on the faster one, at the lowest priority beside run r23's routing.
+on the faster one, at the lowest priority beside run r23's routing. On commit
+70d5ffb, alone on the faster machine, it passed in 24 minutes (1,440 s),
+with global placement at 1,037 s of 8 threads; the same placement at 14
+threads took 957 s, so more threads do not bring CI to 20 minutes.
 
 The testbench runs beside synthesis and placement, and the three checks of
 the placed database run side by side, each step with its own log and time.
