@@ -284,19 +284,17 @@ module decision_unit (
     .q   (request)
   );
 
+  // In a decoder reset the acknowledge may fall with the request but never rises, and the
+  // capture holds, because the AHB side may still copy it on an acknowledge that it has seen.
   reg ack;
   always @(posedge clk) begin
-    if (!reset_n) begin
-      ack <= 1'b0;
-    end else begin
-      ack <= request;
-    end
+    ack <= request & (ack | reset_n);
   end
 
   wire gclk_capture;
   clock_gate u_gate_capture (
     .clk       (clk),
-    .enable    (request & ~ack),
+    .enable    (request & ~ack & reset_n),
     .scan_en   (scan_en),
     .gated_clk (gclk_capture)
   );

@@ -12,7 +12,9 @@ module reset_sync (
   reg meta;
   reg sync;
 
-  // rst_n also clears the second flop, so a pulse that spans one edge still resets
+  // rst_n also clears the second flop, so the reset asserts at the first edge that sees it low.
+  // rst_n must stay low across two edges: falling inside one edge's setup window, it can leave
+  // the second flop metastable while the first resolves high.
   always @(posedge clk) begin
     meta <= rst_n;
     sync <= meta & rst_n;

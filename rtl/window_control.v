@@ -232,6 +232,10 @@ module window_control #(
   wire       last_column = (column == 4'd14) & (edge_index == 2'd2);
   wire       fetch_point = issue_run & (column == 4'd2) & (edge_index == 2'd0);
 
+  // The last group's tables were fetched before the group began, so a commit may load once
+  // its column 0 has issued. Slot 0 can stall on a paused source from column 1 on.
+  wire       last_loaded = issue_run & ~more_groups & (column == 4'd0) & (edge_index == 2'd2);
+
   // sequencer
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -245,7 +249,7 @@ module window_control #(
     end else begin
       if (shift_now) begin
         last_fetched <= 1'b0;
-      end else if (fetch_point & ~more_groups) begin
+      end else if (last_loaded) begin
         last_fetched <= 1'b1;
       end
 
