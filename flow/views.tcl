@@ -53,9 +53,11 @@ if {$step eq "sdc"} {
 }
 
 # Abstract
-# Each layer that the block uses gets one obstruction, which takes in the keep-out and the macros.
-# The tool's rectangles stop short of the south edge (by 37 nm in revision A), which leaves room for
-# a top-level wire over the lowest rails, so they are stretched to the whole outline.
+# Each layer that the block uses gets one L-shaped obstruction over the outline less the monitor's
+# keep-out, and an OVERLAP polygon of the same shape gives the footprint. The tool's rectangles stop
+# short of the south edge (by 37 nm in revision A), which leaves room for a top-level wire over the
+# lowest rails, so they are stretched to the outline. Its rectangles also take in the keep-out's own
+# routing obstructions, which are dropped with them.
 if {$step eq "lef"} {
   read_db $database/6_final.odb
   set lef $handoff/ldpc_slice.lef
@@ -64,16 +66,48 @@ if {$step eq "lef"} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDefUnits])}]
   set die [$block getDieArea]
-  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
-    [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  set die_w [expr {[$die xMax] / $dbu}]
+  set die_h [expr {[$die yMax] / $dbu}]
+
+  # keep-out: the one hard placement blockage in the north-east corner
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { lappend keepouts $box }
+  }
+  if {[llength $keepouts] != 1} { error "expected one keep-out blockage in the north-east corner, found [llength $keepouts]" }
+  set keepout [lindex $keepouts 0]
+  set keepout_x [expr {[$keepout xMin] / $dbu}]
+  set keepout_y [expr {[$keepout yMin] / $dbu}]
+
   set in [open $lef]
   set text [read $in]
   close $in
   set at [string first "\n  OBS\n" $text]
   if {$at < 0} { error "the abstract has no obstructions" }
+  set obs_end [string first "\n  END\n" $text $at]
+  if {$obs_end < 0} { error "the abstract's obstructions have no end" }
+
+  # No pin shape may reach into the keep-out.
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} [string range $text 0 $at]] {
+    if {max($x0, $x1) > $keepout_x && max($y0, $y1) > $keepout_y} { error "a pin shape reaches into the keep-out: $match" }
+  }
+
+  set layers [regexp -all -inline {LAYER\s+\S+} [string range $text $at $obs_end]]
+  if {[llength $layers] == 0} { error "the abstract's obstructions name no layer" }
+  set south [format "RECT %g %g %g %g ;" 0 0 $die_w $keepout_y]
+  set west [format "RECT %g %g %g %g ;" 0 $keepout_y $keepout_x $die_h]
+  set obs "\n  OBS\n"
+  foreach layer $layers {
+    append obs "    $layer ;\n      $south\n      $west\n"
+  }
+  append obs "    LAYER OVERLAP ;\n"
+  append obs [format "      POLYGON %g %g %g %g %g %g %g %g %g %g %g %g ;\n" 0 0 $die_w 0 $die_w $keepout_y \
+    $keepout_x $keepout_y $keepout_x $die_h 0 $die_h]
   set out [open $lef w]
-  puts -nonewline $out [string range $text 0 $at-1][regsub -all {RECT\s+[^;]*;} [string range $text $at end] $outline]
+  puts -nonewline $out [string range $text 0 $at-1]$obs[string range $text $obs_end+1 end]
   close $out
+  puts [format "abstract: %d layers, keep-out from (%.3f, %.3f) left free" [llength $layers] $keepout_x $keepout_y]
   exit
 }
 
