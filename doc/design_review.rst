@@ -68,8 +68,11 @@ First review
      - high
      - Four-phase request and acknowledge for commit and snapshot, staging
        writes refused while a commit is pending, ``rst_n`` loads the default
-       active set.
-     - ``commit_reset``, ``bus_reset``.
+       active set. In a decoder reset the snapshot acknowledge never rises
+       and the capture holds, so the AHB copy never meets a changing capture.
+     - ``commit_reset``, ``bus_reset``; ``make snapshot-reset-sim``
+       (``rst_n`` at every ``clk`` phase between the acknowledge and the
+       copy).
    * - R7
      - Handshake outputs with a synchronous reset completed a transfer at the
        first edge of reset, and a two-flop release of ``hresetn`` lost the
@@ -164,8 +167,11 @@ Second review
        traffic, which software held back until the commit was done.
      - high
      - A commit is served at once when no pass is running, even with an
-       empty window.
-     - ``frames`` (commit before the first beat).
+       empty window, and in a running pass once the last slot group's
+       column 0 has issued, which comes before slot 0 can wait for a paused
+       source.
+     - ``frames`` (commit before the first beat), ``paused_commit`` (source
+       stopped after beat 0 and after beat 1 of slot 0's position).
    * - S6
      - The ports fetch the tables of the next pass's first slots before the
        shift, so the first pass after a commit used the old set for slots 4

@@ -20,9 +20,10 @@ from ``build/revb`` into ``build/revb/handoff`` by the same rules.
 file                        contents
 ==========================  ===============================================================
 ``ldpc_slice.gds``          layout, as streamed by the flow
-``ldpc_slice.lef``          abstract: pins, supply straps, and one obstruction on each of
-                            M1 to M7 over the whole outline, which takes in the keep-out and
-                            the macros. M8 and M9 are free.
+``ldpc_slice.lef``          abstract: pins, supply straps, and on each of M1 to M7 one
+                            L-shaped obstruction over the outline less the keep-out, which
+                            takes in the macros. An ``OVERLAP`` polygon of the same shape
+                            gives the footprint. M8 and M9 are free.
 ``ldpc_slice_slow.lib``     timing model at SS, 0.63 V, 100 C
 ``ldpc_slice_fast.lib``     timing model at FF
 ``ldpc_slice.v``            final netlist, without fill and tap cells
@@ -82,8 +83,11 @@ to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``                west to e
 
 The keep-out for the die's process and temperature monitor takes the
 north-east corner of the block from (232.470, 136.350) um to the corner. It
-holds no pins, cells or straps, and the abstract blocks it on M1 to M7 like
-the rest of the outline.
+holds no pins, cells or straps, and the abstract leaves it free on every
+layer. A placer takes the L-shaped footprint from the ``OVERLAP`` layer,
+which the kit's technology LEF has only as a comment, so the chip's
+technology LEF must define it. Without it OpenROAD reads the abstract with a
+warning (ODB-0176) and takes the rectangular outline as the footprint.
 
 Revision B moves the 67 payload pins to the east half of the south edge and
 leaves the others where revision A has them. The revision B LEF is the
@@ -113,7 +117,9 @@ revision A models of the release databases (runs r17 and r26, which have
 the same layout), from the pin to the register clock pins. A new database
 gives new figures, and its models are the reference.
 
-The two clocks are asynchronous, and the chip need not relate them. The
+The two clocks are asynchronous, and the chip need not relate them. ``hclk``
+may stop between AHB transfers. The decoder runs on, and a pending commit or
+snapshot completes once ``hclk`` runs again. The
 crossings are all inside the block and go through a synchronizer or a
 four-phase handshake (``plan.rst``, Crossings). No path runs from one clock
 to the other through the pins.
@@ -131,9 +137,12 @@ The block bounds the path from the pin to the synchronizer and to the gates of
 pin. The gates make ``llr_ready`` and ``payload_valid`` depend on ``rst_n``
 without a clock, which the models show as a combinational arc.
 
+``rst_n`` must be held low across at least two rising edges of ``clk``.
+
 ``hresetn`` must be released synchronously to ``hclk`` by the fabric and held
 for at least four ``hclk`` cycles (``plan.rst``, AHB reset). It is timed as
-an AHB input.
+an AHB input. At power-up, ``hresetn`` must be held for its four ``hclk``
+cycles, with ``hclk`` running, before ``rst_n`` is released.
 
 In test mode the reset synchronizers are bypassed, and the tester drives
 ``rst_n`` as a ``clk`` input.

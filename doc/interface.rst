@@ -151,14 +151,17 @@ register          reset
 ``STATUS`` bits:
 
 * ``COMMIT_PENDING`` is 1 from a ``COMMIT`` write until the decoder's
-  acknowledge has been seen to fall again.
+  acknowledge has been seen to fall again. ``DEFAULT_SET`` has fallen by the
+  time ``COMMIT_PENDING`` reads 0 after a commit.
 * ``SNAPSHOT_PENDING`` is 1 from a ``SNAPSHOT`` write until the counters have
   been copied into ``CORRECTED_BITS`` and ``DECODED_POSITIONS``.
 * ``DEFAULT_SET`` is 1 while the decoder runs on the default set, from its
   reset until its first commit. It reads 1 after both resets.
 * ``WINDOW_EMPTY`` is 1 while the window holds no position.
+* ``hresetn`` alone does not change ``DEFAULT_SET`` or ``WINDOW_EMPTY``.
 
-The last two come through two-flop synchronizers and lag the decoder by up to
+A read of ``STATUS`` returns the bits as they stand in its data phase.
+``DEFAULT_SET`` and ``WINDOW_EMPTY`` come through two-flop synchronizers and lag the decoder by up to
 three ``hclk`` cycles. ``WINDOW_EMPTY`` is registered on ``clk`` before its
 synchronizer, so it lags by one ``clk`` cycle more.
 
@@ -201,8 +204,9 @@ snapshot in the cycle of a payload handshake     the handshake is in both counte
                                                  the old set or the whole staging set, never a mix;
                                                  staging returns to the defaults four cycles later
 ``hresetn`` while a snapshot is pending          the request falls; the counter copies read 0
-``rst_n`` while a snapshot is pending            the decoder drops its acknowledge; the request, still
-                                                 up, is served again with the cleared counters
+``rst_n`` while a snapshot is pending            a snapshot that the decoder has taken completes with
+                                                 the counters from before the reset; one not yet taken
+                                                 is served after the reset with the cleared counters
 ``FLUSH`` set while a frame is incomplete        no empty position enters until its T2 has arrived
 ``FLUSH`` set and a first beat arrives           the beat's position enters; data always goes first
 read and write of one register in a row          the read returns the written value
@@ -222,10 +226,12 @@ reset                 decoder domain (``clk``)                         AHB domai
                                                                        cycles; ``hreadyout`` high during reset
 ====================  ===============================================  =========================================
 
+``rst_n`` must be held low across at least two rising edges of ``clk``.
+
 No port accepts a transfer while the logic behind it is in reset. The first
 cycle after either reset ends takes a transfer. For ``rst_n`` that is the
-first ``clk`` edge after the synchronizer has released the decoder, two edges
-after ``rst_n`` rises.
+third rising edge of ``clk`` after ``rst_n`` rises (the fourth if the rise
+falls in the setup window of the first).
 
 Test ports
 ==========

@@ -301,6 +301,9 @@ The pass that follows starts in the next cycle. When the fourth condition
 holds through ``FLUSH``, an empty position enters slot 0. Empty slots are
 skipped and give no payload, so six flush shifts empty the window.
 
+With the window idle, a first beat taken at ``clk`` edge e is followed by the
+shift at edge e + 2, and ``llr_ready`` is high from that edge.
+
 The LLR writer takes the first beat of the next position as soon as the
 current one is complete, and then holds ``llr_ready`` low until the shift.
 The other 14 beats are taken once the position is in slot 0. The last beat of
@@ -329,14 +332,16 @@ The active set, which the decoder uses, sits in the decoder domain. The
 staging set is written over AHB in the ``hclk`` domain, and a commit copies
 it into the active set in one cycle. The copy is made
 
-* during the last slot group of a pass, after that group's tables are in the
-  ports' local copies and before the first slot group of the next pass is
-  fetched, or
+* during the last slot group of a pass, once its column 0 has issued and
+  before the first slot group of the next pass is fetched, or
 * at once when no pass is running, even with an empty window; the next pass
   waits until the load is done.
 
-Every slot of a pass therefore uses one set, and a pass never sees part of
-two sets. A request that is seen in the decoder domain before the last slot
+The last group's tables are fetched before that group begins, and the ports
+take them from the fetch register, which a load leaves alone. Every slot of
+a pass therefore uses one set, and a pass never sees part of two sets. A
+commit is served while slot 0 waits for a paused source, since that wait
+comes at column 1 or later. A request that is seen in the decoder domain before the last slot
 group of pass ``n`` starts is used from pass ``n + 1`` on. Pass ``n`` is
 the pass after the shift that brought position ``n`` into slot 0, counting
 positions from 0 after the decoder reset, and the empty positions of a flush
@@ -489,7 +494,8 @@ clock      port        period                               domain
 ``hclk``   ``hclk``    2.0 ns (func), 10 ns (shift)         AHB-Lite
 =========  ==========  ===================================  ===========
 
-The clocks are asynchronous. Timing uses 27 ps of setup and 8 ps of hold
+The clocks are asynchronous. ``hclk`` may run at any frequency up to
+500 MHz. Timing uses 27 ps of setup and 8 ps of hold
 uncertainty, 5% on-chip variation at the slow corner (SS, 0.63 V, 100 C) and
 the fast corner (FF), and a 10% derate on the macros.
 
@@ -552,7 +558,10 @@ counter snapshot                  clk to hclk     four-phase request and acknowl
 
 A four-phase handshake survives a reset of either side. A request dropped by
 ``hresetn`` cancels a load not yet made. A request still up after ``rst_n``
-is served again from the unchanged staging set.
+is served again from the unchanged staging set. In a decoder reset the
+snapshot acknowledge can fall with its request but never rises, and the
+capture holds, so a snapshot already acknowledged completes with the counters
+from before the reset.
 
 DFT
 ---
