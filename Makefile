@@ -410,6 +410,13 @@ SIGNOFF_JOBS ?= 8
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function$(LEVEL_TAG)
 
+# Snapshot capture held across a decoder reset, at one and two ports. The bench looks inside the
+# design, so it runs beside the sign-off bench and not in it.
+SNAPSHOT_RESET_WORK ?= build/snapshot_reset
+
+snapshot-reset-sim:
+	tb/snapshot_reset.sh $(SNAPSHOT_RESET_WORK)
+
 # Continuous integration: the flow stops at global placement
 # The testbench runs beside synthesis and placement, and the three checks of the placed database run
 # side by side. The derivative's testbench runs beside them too, and its synthesized netlist is held
@@ -424,6 +431,7 @@ ci: model-check cases-check
 	mkdir -p $(CI_LOGS)
 	status=0; \
 	$(call ci_step,function,function SIGNOFF_JOBS=4) & bench=$$!; \
+	$(call ci_step,snapshot-reset-sim,snapshot-reset-sim) & snapshot=$$!; \
 	( code=0; \
 	  $(call ci_step,function-2port,function-2port SIGNOFF_JOBS=4) || code=1; \
 	  $(call ci_step,early-2port,early-2port $(CI_2PORT_NETLIST) THREADS=2) || code=1; \
@@ -437,6 +445,7 @@ ci: model-check cases-check
 	  wait $$floorplan || status=1; \
 	fi; \
 	wait $$bench || status=1; \
+	wait $$snapshot || status=1; \
 	wait $$derivative || status=1; \
 	exit $$status
 
@@ -444,7 +453,7 @@ ci: model-check cases-check
 mutant-proofs:
 	tb/mutant_proofs.sh build/mutant_proofs
 
-.PHONY: model-check cases-check function ci mutant-proofs
+.PHONY: model-check cases-check function snapshot-reset-sim ci mutant-proofs
 
 # Scan shift and four-state simulations of a netlist
 NETLIST     ?= $(BUILD)/6_final.v

@@ -50,7 +50,8 @@
       "+test=bus_reset",
       "+test=test_mode",
       "+test=clock_stop",
-      "+test=counters"
+      "+test=counters",
+      "+test=paused_commit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,6 +40,10 @@ SCENARIOS = [
     Scenario("bus_reset", [3] * 8, 3.5, 104, start_set=SET_B, start_spacing=3,
              commit_set=REVERSED_B, commit_position=26, commit_spacing=3, cancelled=True),
     Scenario("low_snr", [50, 50], 3.5, 106),
+    Scenario("paused_d1", [3, 3], 3.5, 107, start_set=SET_B, start_spacing=3,
+             commit_set=REVERSED_B, commit_position=1, commit_spacing=3),
+    Scenario("paused_t2", [3, 3], 3.5, 108, start_set=SET_B, start_spacing=3,
+             commit_set=REVERSED_B, commit_position=9, commit_spacing=3),
 ]
 
 
@@ -201,8 +205,11 @@ on set B with ``TERM_SPACING`` 3 and commits set B in reverse slot order once po
 has entered slot 0, with ``hresetn`` right after the commit. The reset may cancel the
 commit, so ``kept.hex`` holds the payload for set B throughout. ``low_snr`` runs on the
 default tables at a lower Eb/N0, where more of the decoder's decisions turn on a single
-message bit. The ``counters`` run streams it between two ``workload`` streams. Every stream
-ends with ``CONTROL.FLUSH``.
+message bit. The ``counters`` run streams it between two ``workload`` streams.
+``paused_d1`` and ``paused_t2`` start on set B with ``TERM_SPACING`` 3 and commit set B
+in reverse slot order while the source is stopped inside position 1 (D1 of the first frame)
+and inside position 9 (T2 of the last frame). The reversed set is used from pass 2 and from
+pass 10 on. Every stream ends with ``CONTROL.FLUSH``.
 
 Files of a case
 ---------------

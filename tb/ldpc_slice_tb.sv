@@ -2202,6 +2202,105 @@ module ldpc_slice_tb;
     check_counters(s[0], "counters", s[2]);
   endtask
 
+  // The source stops inside the commit position once that position has entered slot 0, so
+  // the pass waits at column 1 or later of its last slot group, where the table window is
+  // already open. The commit is then served at once, and we allow only the handshake: six clk
+  // cycles for the request's synchronizer, load and release, and twenty hclk cycles for the
+  // COMMAND write, the acknowledge's synchronizer both ways and the STATUS reads.
+  task automatic paused_commit_case(input int s, input int last_beat, input string what);
+    int pause;
+    int status;
+    logic [31:0] value;
+    realtime start;
+    realtime limit;
+    bit late;
+
+    // set B and TERM_SPACING 3 committed with the window idle
+    stream(scenario_beat_base[s], scenario_end_beat(s), scenario_end_word(s));
+    src_limit = 0;
+    entered_position = -1;
+    write_staging(s);
+    commit_tables({"with the window idle, ", what});
+
+    pause = scenario_beat_base[s] / POSITION_BEATS + int'(scenario_meta[s][5]);
+    src_limit = pause * POSITION_BEATS + last_beat + 1;
+    `WAIT_CLK(src_index == src_limit && entered_position == pause, 20 * pass_limit,
+              {what, ": the commit position did not enter slot 0"})
+    repeat (3 * pass_limit) @(posedge clk);
+    check_status_bit(WINDOW_EMPTY, 1'b0, {"with the source stopped, ", what});
+
+    // new set and COMMIT while the source stays stopped
+    write_staging(s, 1);
+    limit = 6 * clk_period_ns + 20 * hclk_period_ns;
+    start = $realtime;
+    late = 1'b0;
+    ahb_clear();
+    void'(add_write(ADDR_COMMAND, COMMIT, 0, "COMMAND"));
+    status = add_read(ADDR_STATUS, 0, "STATUS");
+    ahb_run();
+    if (!xfer_rdata[status][COMMIT_PENDING])
+      fail($sformatf("COMMIT_PENDING low right after COMMIT, %s", what));
+    // Past the limit the source stays stopped for a few passes more, so the log shows whether
+    // the commit waits for the source or is only late.
+    forever begin
+      read_status(value);
+      if (!value[COMMIT_PENDING]) begin
+        note($sformatf("COMMIT_PENDING low %0.1f ns after COMMIT (limit %0.1f ns), %s", $realtime - start, limit,
+                       what));
+        break;
+      end
+      if ($realtime - start > limit && !late) begin
+        fail($sformatf("COMMIT_PENDING still set %0.1f ns after COMMIT (limit %0.1f ns), %s", $realtime - start,
+                       limit, what));
+        late = 1'b1;
+      end
+      if ($realtime - start > 3 * pass_limit * clk_period_ns) begin
+        note($sformatf("COMMIT_PENDING still set %0.1f ns after COMMIT with the source stopped, %s",
+                       $realtime - start, what));
+        break;
+      end
+    end
+    if (src_index != src_limit || entered_position != pause)
+      fail($sformatf("bench: the source or the window moved during the commit, %s", what));
+
+    // the source resumes, and the new set must be in use from the pass after the stalled one
+    src_limit = src_end;
+    finish_stream(what);
+    check_counters(s, what);
+  endtask
+
+  task automatic run_paused_commit();
+    int s [2];
+    string names [2];
+    names = '{"paused_d1", "paused_t2"};
+    for (int i = 0; i < 2; i++) begin
+      s[i] = load_scenario(names[i]);
+      if (s[i] < 0)
+        return;
+      if (scenario_meta[s[i]][5] == 32'hFFFF_FFFF || scenario_table_sets[s[i]] != 2 ||
+          scenario_meta[s[i]][4] != 32'd3) begin
+        fatal({names[i], " vectors need TERM_SPACING 3, a commit in traffic and its table set"});
+        return;
+      end
+    end
+    power_on();
+    paused_commit_case(s[0], 0, "source stopped after beat 0 of D1");
+
+    set_flush(1'b0);
+    assert_decoder_reset();
+    repeat (4) @(posedge clk);
+    release_decoder_reset();
+    repeat (6) @(posedge hclk);
+    paused_commit_case(s[0], 1, "source stopped after beat 1 of D1");
+
+    set_flush(1'b0);
+    assert_decoder_reset();
+    repeat (4) @(posedge clk);
+    release_decoder_reset();
+    repeat (6) @(posedge hclk);
+    paused_commit_case(s[1], 0, "source stopped after beat 0 of T2");
+  endtask
+
   // Main
   // Each run is its own process, which keeps the code Verilator generates for
   // any one of them small.
@@ -2228,6 +2327,7 @@ module ldpc_slice_tb;
       "test_mode": test_id = 8;
       "clock_stop": test_id = 9;
       "counters": test_id = 10;
+      "paused_commit": test_id = 11;
       default: fatal({"unknown test ", test});
     endcase
   end
@@ -2308,6 +2408,12 @@ module ldpc_slice_tb;
   initial begin : counters_test
     wait (test_id == 10);
     run_counters();
+    end_test();
+  end
+
+  initial begin : paused_commit_test
+    wait (test_id == 11);
+    run_paused_commit();
     end_test();
   end
 

@@ -14,7 +14,7 @@ period_ns=${PERIOD_NS:-0.889}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload "gaps +seed=3" frames midcommit registers decoder_reset commit_reset bus_reset test_mode
-         clock_stop counters)
+         clock_stop counters paused_commit)
 fi
 
 mkdir -p "$build/log"
