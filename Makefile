@@ -449,7 +449,7 @@ ci: model-check cases-check
 	wait $$derivative || status=1; \
 	exit $$status
 
-# Proofs behind the mutants that the bench cannot catch (about 10 minutes, outside CI)
+# Proofs behind the mutants that the bench cannot catch (about 27 minutes, outside CI)
 mutant-proofs:
 	tb/mutant_proofs.sh build/mutant_proofs
 
