@@ -199,6 +199,7 @@ repair: $(BUILD)/4_3_repair.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
 eco: $(BUILD)/5_3_eco.odb
+swap: $(BUILD)/5_4_swap.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -246,7 +247,11 @@ $(BUILD)/5_3_eco.odb: $(KEYS)/5_3_eco
 	cp $(BUILD)/5_2_detail_route.odb $@
 endif
 
-$(eval $(call key,6_final,$(BUILD)/5_3_eco.odb,$(KEYS)/5_3_eco,flow/final.tcl flow/layout_image.py $(LOAD) $(SDC_FILES),\
+$(eval $(call key,5_4_swap,$(BUILD)/5_3_eco.odb,$(KEYS)/5_3_eco,flow/swap.tcl $(LOAD) $(SDC_FILES),OPENROAD_VERSION))
+$(BUILD)/5_4_swap.odb: $(KEYS)/5_4_swap
+	$(call stage,5_4_swap,swap.tcl)
+
+$(eval $(call key,6_final,$(BUILD)/5_4_swap.odb,$(KEYS)/5_4_swap,flow/final.tcl flow/layout_image.py $(LOAD) $(SDC_FILES),\
 	OPENROAD_VERSION))
 $(BUILD)/6_final.odb: $(KEYS)/6_final
 	$(call stage,6_final,final.tcl)

@@ -82,3 +82,8 @@ export ECO_HOLD_MARGIN  = 10
 export ECO_MAX_NEW_WIRE = 30
 export ECO_MAX_ITERATIONS = 2000
 export ECO_DRT_END_ITER   = 64
+
+# Setup by threshold-voltage swaps after the ECO's reroute: endpoints below SWAP_SETUP_MARGIN (ps) get
+# faster flavors where the hold slack through the cell stays at SWAP_HOLD_MARGIN (ps) or more
+export SWAP_SETUP_MARGIN = 10
+export SWAP_HOLD_MARGIN  = 5

@@ -1,7 +1,7 @@
 # Fill, supplies, the final database, DEF and netlist, then extracted timing
 
 source $::env(PROJECT_DIR)/flow/load.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_swap.odb
 
 # Fill
 # Plain fillers only, since decap cells put in after routing can come too close to the wires.
