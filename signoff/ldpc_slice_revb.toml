@@ -33,7 +33,7 @@ start = "build/flow/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline"]
 except = ["u_decision_unit.offer_pointer_clone*", "payload_data*", "payload_last", "u_decision_unit.offer_pointer",
   "u_decision_unit.out_valid", "u_decision_unit.entry_valid*", "u_decision_unit.counted_last",
-  "u_decision_unit.fill_pointer", "u_llr_writer.ready_q*"]
+  "u_llr_writer.ready_q*"]
 reason = "revision B is an ECO on revision A's routed database: macros and clock tree frozen, at most 3% of instances added or moved, new flops on existing clock nets"
 
 # At most 3% of revision A's cells added or moved, counted against its synthesized cells
