@@ -107,14 +107,13 @@ Clocks
 =========  ===========  ===========  ======================  ======================
 clock      func         shift        insertion, slow (ps)    insertion, fast (ps)
 =========  ===========  ===========  ======================  ======================
-``clk``    889 ps       10 ns        294 to 406              187 to 273
-``hclk``   2.0 ns       10 ns        165 to 190              97 to 116
+``clk``    889 ps       10 ns        311 to 441              194 to 295
+``hclk``   2.0 ns       10 ns        165 to 201              97 to 116
 =========  ===========  ===========  ======================  ======================
 
 Each clock enters on the pin of its own name. The insertion delays are the
 rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-revision A models of the release databases (runs r17 and r26, which have
-the same layout), from the pin to the register clock pins. A new database
+revision A models of run r28's database, from the pin to the register clock pins. A new database
 gives new figures, and its models are the reference.
 
 The two clocks are asynchronous, and the chip need not relate them. ``hclk``
