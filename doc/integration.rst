@@ -192,7 +192,7 @@ is measured from its own M7 feed points, which are listed in
 ``signoff/ldpc_slice.feed.toml``, with each point taken as an ideal source.
 That measured drop is the block's share, and the chip gets the rest of the
 3% for its own drop from the bumps to those feed points. Both revisions have
-the same grid and the same drop (runs r19 and r26, TT at 0.70 V, with the workload's
+the same grid and the same drop (run r28, TT at 0.70 V, with the workload's
 activity and 3 mW and 5 mW for each macro, so these are estimates):
 
 ======  ====================  =====================================

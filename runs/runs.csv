@@ -35,3 +35,6 @@ r26b,275a87b,1,revision B in the same make signoff (route keeping revision A's c
 r27,8564283,2,detail place (two-port derivative),4.1,0.0,-3.8,,,23363.6,52.3,r27_2port_first_pass.rst
 r27b,8564283,2,global route with repair,-99.7,-2.2,-114.1,0,,,,r27_2port_first_pass.rst
 r27c,8564283,2,final after the ECO; SIGNOFF FAIL (slack clocks electrical record),-233.0,-5.3,-38.3,0,0,26375,,r27_2port_first_pass.rst
+r28,9fdbc6a,1,revision A from an empty build folder in a clean clone of 9fdbc6a to the ECO's reroute (setup lost to the ECO's hold cells),-81.6,-0.219,7.0,0,0,,,r28_release.rst
+r28b,9fdbc6a,1,make signoff on c9290e4 from the swap stage on (20 threshold-voltage swaps); revision A SIGNOFF PASS with the lock compared,10.6,0.0,7.0,0,0,17981,,r28_release.rst
+r28c,9fdbc6a,1,revision B in the same make signoff; SIGNOFF FAIL on frozen (an exception matching no change); sign-off again on 19fedc1 with the list narrowed: SIGNOFF PASS with the lock compared,10.3,0.0,8.6,0,0,18000,,r28_release.rst
